@@ -67,7 +67,7 @@ A level is a header followed by width times height pixel words in raster order (
 Configuration
 -------------
 
-A configuration packet is a header followed by count data words. The packet writes count entries of one table, from index start upwards.
+A configuration packet is a header followed by count entries of data words, with the number of words per entry given in the table below (one for target 3). The packet writes count entries of one table, from index start upwards.
 
 ======  ================  =======  ============  ============================
 Target  Table             Entries  Words/entry   Header check
@@ -75,7 +75,7 @@ Target  Table             Entries  Words/entry   Header check
 0       filter table      12       2             count >= 1, start + count <= 12
 1       tree memory       512      8             count >= 1, start + count <= 512
 2       tree count        1        1             start = 0, count = 1
-3       none              .        .             always rejected
+3       none              .        1             always rejected
 ======  ================  =======  ============  ============================
 
 An entry's words arrive least significant first. The filter entry (32 bits) is laid out as follows.
@@ -107,7 +107,7 @@ The tree count entry holds the number of trees in use in bits 7:0, and bits 15:8
 Configuration rules
 -------------------
 
-The core holds a configuration header, with pix_ready falling as the FIFO fills, until every earlier level has its closing record in the detection queue. It then checks the header. A rejected header gives one configuration-error record, and the count data words that follow it (fewer, if another word type comes first) are dropped without further records. An accepted packet writes each entry as its last word arrives.
+The core holds a configuration header, with pix_ready falling as the FIFO fills, until every earlier level has its closing record in the detection queue. It then checks the header. A rejected header gives one configuration-error record, and the data words of its packet (count entries of its target, fewer if another word type or a pixel reset comes first) are dropped without further records. An accepted packet writes each entry as its last word arrives.
 
 A packet that ends before its count of data words, whatever the cause (a pixel word, a level header, another configuration header or a pixel reset), is cut. A cut packet gives one configuration-error record and leaves the block unconfigured. The entries written before the cut stay written.
 
@@ -117,7 +117,7 @@ The block is configured when all three of the following hold. Each is cleared by
 * trees loaded: a tree packet with start 0 and count 512
 * tree count loaded: a tree-count packet with a legal value
 
-A complete packet that covers only part of a table changes those entries and leaves the flags as they are. While the block is unconfigured, each level is consumed and closed with a level-error record, and no detection is made.
+A complete packet that covers only part of a table changes those entries and leaves the flags as they are. While the block is unconfigured, each level is consumed and closed with a level-error record when it ends (its pixel count met, or cut), and no detection is made.
 
 Level outcomes
 --------------
@@ -154,7 +154,7 @@ Kind  Record            Fields other than kind
 5     pixel reset       level of the level that the reset cut, else zero. Bits 39:0 are zero.
 ====  ================  ============================================================
 
-The busy-cycle count is a free-running 27-bit count of the core cycles in which the tree engine had at least one slot occupied and was not stalled by a full detection queue. It depends on timing, and it is meant for throughput measurement across levels, not for comparison with the reference model.
+The busy-cycle count is a free-running 27-bit count, cleared by a core reset, of the core cycles in which the tree engine had at least one slot occupied and was not stalled by its full detection output buffer. It depends on timing, and it is meant for throughput measurement across levels, not for comparison with the reference model.
 
 Record order
 ------------
