@@ -1,0 +1,325 @@
+module cu_sums (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  input          sum_valid,
+  output         sum_ready,
+  input  [1:0]   sum_kind,
+  input  [18:0]  sum_payload,
+  input  [1:0]   sum_cells,
+  input  [6:0]   sum_col,
+  input  [6:0]   sum_row,
+  input  [9:0]   sum_flags,
+  input  [59:0]  sum_luv,
+  input          sum_grad,
+  input          sum_set,
+  output         mo_set,
+  input  [153:0] mo_sums,
+  output         mo_release,
+
+  output         port_req,
+  input          port_grant,
+  output         port_we,
+  output         port_read_1,
+  output [8:0]   port_addr,
+  output [63:0]  port_wdata,
+  input  [63:0]  rdata,
+  input          capture_0,
+  input          capture_1,
+
+  output         cu_valid,
+  input          cu_ready,
+  output [1:0]   cu_kind,
+  output [79:0]  cu_data,
+  output [6:0]   cu_row,
+  output [6:0]   cu_col
+);
+
+  localparam KIND_WORD = 2'd0;
+
+  genvar n;
+
+  // word being summed
+  reg         busy;
+  reg  [1:0]  kind;
+  reg  [18:0] payload;
+  reg  [1:0]  cells;
+  reg  [6:0]  col;
+  reg  [6:0]  row;
+  reg  [9:0]  flags;
+  reg  [59:0] luv;
+  reg         grad;
+  reg         set;
+  wire [153:0] mo;
+  reg         second;
+  reg  [1:0]  step;
+
+  wire luv_on;
+  wire luv_keep;
+  wire mo_on;
+  wire mo_keep;
+  wire emit;
+  wire emit_old;
+  wire need_read_0;
+  wire need_read_1;
+  wire need_write_0;
+  wire need_write_1;
+
+  assign luv_on = flags[0];
+  assign luv_keep = flags[1];
+  assign mo_on = flags[2];
+  assign mo_keep = flags[3];
+  assign emit = flags[4];
+  assign emit_old = flags[5];
+  assign need_read_0 = flags[6];
+  assign need_read_1 = flags[7];
+  assign need_write_0 = flags[8];
+  assign need_write_1 = flags[9];
+
+  // output queue
+  reg  [1:0]  queue_count;
+  reg         queue_head;
+  wire [1:0]  queue_kind [0:1];
+  wire [79:0] queue_data [0:1];
+  wire [6:0]  queue_row [0:1];
+  wire [6:0]  queue_col [0:1];
+  wire        queue_space;
+  wire        push;
+  wire        pop;
+  wire [1:0]  push_kind;
+  wire [79:0] push_data;
+
+  assign queue_space = queue_count != 2'd2;
+
+  // step control
+  wire is_word;
+  wire load;
+  wire step_need;
+  wire step_done;
+  wire last_cell;
+  wire finish;
+
+  assign is_word = kind == KIND_WORD;
+  assign last_cell = (second == 1'b1) | (cells == 2'd1);
+  assign step_need = is_word & ((step == 2'd0) ? need_read_0 : (step == 2'd1) ? need_read_1 : (step == 2'd2) ? need_write_0 : need_write_1);
+  assign port_req = busy & step_need & ((step != 2'd3) | ~emit | queue_space);
+  assign step_done = busy & is_word & (~step_need | port_grant) & ((step != 2'd3) | ~emit | queue_space);
+  assign finish = (busy & ~is_word & queue_space) | (step_done & (step == 2'd3) & last_cell);
+  assign sum_ready = ~busy;
+  assign load = sum_valid & ~busy & ((sum_kind != KIND_WORD) | (sum_cells != 2'd0));
+  assign push = (busy & ~is_word & queue_space) | (step_done & (step == 2'd3) & emit);
+  assign push_kind = kind;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      second <= 1'b0;
+      step <= 2'd0;
+    end else if (load) begin
+      busy <= 1'b1;
+      second <= 1'b0;
+      step <= 2'd0;
+    end else begin
+      if (finish) begin
+        busy <= 1'b0;
+      end
+      if (step_done) begin
+        step <= step + 2'd1;
+        if (step == 2'd3) begin
+          second <= 1'b1;
+        end
+      end
+    end
+  end
+
+  wire gclk_load;
+
+  clock_gate u_gate_load (
+    .clk     (clk),
+    .en      (load),
+    .scan_en (scan_en),
+    .gclk    (gclk_load)
+  );
+
+  always @(posedge gclk_load or negedge rst_n) begin
+    if (!rst_n) begin
+      kind <= 0;
+      payload <= 0;
+      cells <= 0;
+      col <= 0;
+      row <= 0;
+      flags <= 0;
+      luv <= 0;
+      grad <= 0;
+      set <= 0;
+    end else begin
+      kind <= sum_kind;
+      payload <= sum_payload;
+      cells <= sum_cells;
+      col <= sum_col;
+      row <= sum_row;
+      flags <= sum_flags;
+      luv <= sum_luv;
+      grad <= sum_grad & (sum_kind == KIND_WORD);
+      set <= sum_set;
+    end
+  end
+
+  // the gradient sums stay in the window's set until the word is done
+  assign mo = mo_sums;
+  assign mo_set = set;
+  assign mo_release = finish & grad;
+
+  // read registers at the macro output
+  reg  [63:0] read_0;
+  reg  [63:0] read_1;
+  wire        gclk_read_0;
+  wire        gclk_read_1;
+
+  clock_gate u_gate_read_0 (
+    .clk     (clk),
+    .en      (capture_0),
+    .scan_en (scan_en),
+    .gclk    (gclk_read_0)
+  );
+
+  clock_gate u_gate_read_1 (
+    .clk     (clk),
+    .en      (capture_1),
+    .scan_en (scan_en),
+    .gclk    (gclk_read_1)
+  );
+
+  always @(posedge gclk_read_0 or negedge rst_n) begin
+    if (!rst_n) begin
+      read_0 <= 0;
+    end else begin
+      read_0 <= rdata;
+    end
+  end
+
+  always @(posedge gclk_read_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      read_1 <= 0;
+    end else begin
+      read_1 <= rdata;
+    end
+  end
+
+  // field sums of the current cell
+  wire [6:0]  cell_col;
+  wire [29:0] luv_cell;
+  wire [76:0] mo_cell;
+  wire [59:0] sum_0;
+  wire [59:0] sum_1;
+  wire [79:0] rounded;
+
+  assign cell_col = col + {6'd0, second};
+  assign luv_cell = second ? {luv[59:50], luv[39:30], luv[19:10]} : {luv[49:40], luv[29:20], luv[9:0]};
+  assign mo_cell = second ? mo[153:77] : mo[76:0];
+
+  generate
+    for (n = 0; n < 3; n = n + 1) begin : g_luv
+      wire [11:0] old;
+      wire [11:0] add;
+      wire [11:0] total;
+      wire [12:0] round_sum;
+
+      assign old = luv_keep ? read_0[12*n+11:12*n] : 12'd0;
+      assign add = luv_on ? {2'd0, luv_cell[10*n+9:10*n]} : 12'd0;
+      assign total = old + add;
+      assign sum_0[12*n+11:12*n] = total;
+      assign round_sum = (emit_old ? read_0[12*n+11:12*n] : total) + 12'd8;
+      assign rounded[8*n+7:8*n] = round_sum[11:4];
+    end
+
+    for (n = 0; n < 7; n = n + 1) begin : g_mo
+      wire [63:0] word;
+      wire [11:0] old;
+      wire [11:0] add;
+      wire [11:0] total;
+      wire [12:0] round_sum;
+
+      assign word = (n < 2) ? read_0 : read_1;
+      assign old = mo_keep ? word[12*((n+3)%5)+11:12*((n+3)%5)] : 12'd0;
+      assign add = mo_on ? {1'b0, mo_cell[11*n+10:11*n]} : 12'd0;
+      assign total = old + add;
+      assign round_sum = total + 12'd8;
+      assign rounded[8*n+31:8*n+24] = round_sum[11:4];
+
+      if (n < 2) begin : g_word_0
+        assign sum_0[12*n+47:12*n+36] = total;
+      end else begin : g_word_1
+        assign sum_1[12*n-13:12*n-24] = total;
+      end
+    end
+  endgenerate
+
+  assign port_we = step[1];
+  assign port_read_1 = step == 2'd1;
+  assign port_addr = {1'b1, cell_col, step[0]};
+  assign port_wdata = step[0] ? {4'd0, sum_1} : {4'd0, sum_0};
+
+  // output queue
+  wire queue_tail;
+
+  assign pop = (queue_count != 2'd0) & cu_ready;
+  assign push_data = is_word ? rounded : {61'd0, payload};
+  assign queue_tail = queue_head ^ queue_count[0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_head <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+      if (pop) begin
+        queue_head <= ~queue_head;
+      end
+    end
+  end
+
+  generate
+    for (n = 0; n < 2; n = n + 1) begin : g_entry
+      reg  [1:0]  kind_q;
+      reg  [79:0] data_q;
+      reg  [6:0]  row_q;
+      reg  [6:0]  col_q;
+      wire        gclk;
+
+      clock_gate u_gate_entry (
+        .clk     (clk),
+        .en      (push & (queue_tail == n)),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          kind_q <= 0;
+          data_q <= 0;
+          row_q <= 0;
+          col_q <= 0;
+        end else begin
+          kind_q <= push_kind;
+          data_q <= push_data;
+          row_q <= row;
+          col_q <= cell_col;
+        end
+      end
+
+      assign queue_kind[n] = kind_q;
+      assign queue_data[n] = data_q;
+      assign queue_row[n] = row_q;
+      assign queue_col[n] = col_q;
+    end
+  endgenerate
+
+  assign cu_valid = queue_count != 2'd0;
+  assign cu_kind = queue_kind[queue_head];
+  assign cu_data = queue_data[queue_head];
+  assign cu_row = queue_row[queue_head];
+  assign cu_col = queue_col[queue_head];
+
+endmodule
