@@ -39,12 +39,12 @@ A reset must be held low for at least 8 periods of clk_pix (108 ns), with both c
 ============================  =====================================================================
 Event                         Outcome
 ============================  =====================================================================
-rst_core_n low                Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid is low from the first clk_core edge of the reset, and pix_ready is low from the second clk_pix edge of the reset until the core has left reset. No record is sent for the reset.
+rst_core_n low                Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid is low from the first clk_core edge of the reset, and pix_ready is low from the second or third clk_pix edge of the reset until the core has left reset. No record is sent for the reset.
 rst_pix_n low                 The pixel side of the FIFO is reset and the FIFO is emptied. pix_ready is low. Words in the FIFO that the core had not read are lost. The core stays configured. It closes the open level as a cut level, ends an open configuration packet as a cut packet, and then sends one pixel-reset record.
 both low                      As rst_core_n alone. No pixel-reset record is sent.
 ============================  =====================================================================
 
-pix_ready rises no earlier than the second clk_pix edge after rst_pix_n rises, and only once the core is out of reset. The first word can be transferred on that edge. det_ready is ignored while the core is in reset.
+pix_ready rises on the fifth clk_pix edge after rst_pix_n rises, or later if the core is still in reset, and the first word can be transferred on that edge. A pixel reset that starts less than 100 ns after a core reset ends, or while the core has not yet seen the end of an earlier pixel reset, gives no pixel-reset record of its own. det_ready is ignored while the core is in reset.
 
 A word has arrived at the core when the core has read it from the pixel FIFO. The counts of a level and of a configuration packet, and every error rule below, count arrived words only. Words that a pixel reset discards from the FIFO have not arrived. To predict the records exactly, a user pauses the stream for at least 2 us before a pixel reset, so that the FIFO has drained. The FIFO can only fail to drain while the core holds the stream back (a full feature store, a full detection queue or a configuration packet waiting for levels to close).
 
@@ -125,7 +125,7 @@ Level outcomes
 The outcome of a level depends only on the arrived words, never on their timing.
 
 * A level whose pixel count is met completes, and closes with an end-of-level record.
-* A level header with a width or height out of range gives a level-error record at once, and no level is open after it.
+* A level header with a width or height out of range gives a level-error record, after the closing records of the levels before it, and no level is open after it.
 * A level cut short by a level header, a configuration header or a pixel reset closes with a level-error record. It scores exactly the windows whose filtered cell rows all arrived, as the specification defines, and nothing else.
 * A pixel word with no level open, and a data word with no packet open, are dropped, and each gives a stray-word record.
 
