@@ -1,5 +1,5 @@
 module harmonium #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input         clk_core,
     input         clk_pix,

@@ -1,0 +1,179 @@
+THREADS ?= 4
+RTL_DIR ?= rtl
+export THREADS RTL_DIR
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW := build/flow
+CELLS := build/cells
+STAMPS := $(FLOW)/stamps
+LOGS := $(FLOW)/logs
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+YOSYS := yosys
+
+RTL := $(sort $(wildcard $(RTL_DIR)/*.v))
+KIT_LIBERTY := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+CELL_VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,$(CELLS)/sg13g2_stdcell_$(corner).lib)
+SRAM_VIEWS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(KIT)/sg13g2_sram/lib/$(SRAM)_$(corner).lib)
+KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SDC := constraints/harmonium_func.sdc constraints/harmonium_shift.sdc /opt/signoff/sdc.tcl
+PHYSICAL := flow/common.tcl flow/config/design.tcl $(CELL_VIEWS) $(SRAM_VIEWS) $(KIT_LEF) $(SDC) $(RC)
+
+# Each stage reruns when the content of its inputs changes. The stamp holds
+# their hashes and the tool's version, and is rewritten only when that text
+# changes, so make's date test follows content and not touch times.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(@F)"; fi
+endef
+
+.PHONY: all cells synth synth-units floorplan grid global-place detail-place place \
+	ci-flow check-flow check-floorplan check-placed check-cells check-cells-bad check-floorplan-bad check-flow-bad early clean FORCE
+
+all: place
+
+# cell list
+cells: $(CELLS)/allowed.txt
+
+$(STAMPS)/cells: FORCE
+	$(call stamp,scripts/cell_list.py $(KIT_LIBERTY),python3 --version)
+
+$(CELLS)/allowed.txt $(CELL_VIEWS) &: $(STAMPS)/cells
+	python3 scripts/cell_list.py --out $(CELLS) --report runs/cell_list.rst
+
+# synthesis
+synth: $(FLOW)/synth.v
+
+$(STAMPS)/synth: $(CELLS)/allowed.txt FORCE
+	$(call stamp,flow/synth.tcl flow/config/design.tcl flow/config/synth.tcl flow/abc_delay.script $(RTL) $(CELL_VIEWS) $(SRAM_VIEWS),$(YOSYS) -V)
+
+$(FLOW)/synth.v $(FLOW)/synchronizers.txt &: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	grep -E "cells$$" $(FLOW)/reports/synth_stat.txt $(FLOW)/reports/synth_stat_logic.txt
+
+synth-units: $(FLOW)/synth_units.v
+
+$(STAMPS)/synth-units: $(CELLS)/allowed.txt FORCE
+	$(call stamp,flow/synth.tcl flow/config/design.tcl flow/config/synth.tcl flow/abc_delay.script $(RTL) $(CELL_VIEWS) $(SRAM_VIEWS),$(YOSYS) -V)
+
+$(FLOW)/synth_units.v: $(STAMPS)/synth-units
+	@mkdir -p $(LOGS)
+	HIERARCHICAL=1 $(YOSYS) -c flow/synth.tcl > $(LOGS)/synth_units.log 2>&1 || { tail -20 $(LOGS)/synth_units.log; exit 1; }
+	grep -E "^=== |cells$$" $(FLOW)/reports/synth_units_logic.txt | paste - -
+
+# physical stages, one database each
+floorplan: $(FLOW)/01_floorplan.odb
+grid: $(FLOW)/02_grid.odb
+global-place: $(FLOW)/03_global_place.odb
+detail-place: $(FLOW)/04_detail_place.odb
+place: detail-place
+
+$(STAMPS)/floorplan: $(FLOW)/synth.v FORCE
+	$(call stamp,flow/floorplan.tcl flow/config/floorplan.tcl $(PHYSICAL) $(FLOW)/synth.v,openroad -version)
+
+$(STAMPS)/grid: $(FLOW)/01_floorplan.odb FORCE
+	$(call stamp,flow/grid.tcl flow/config/grid.tcl $(PHYSICAL) $(FLOW)/01_floorplan.odb,openroad -version)
+
+$(STAMPS)/global_place: $(FLOW)/02_grid.odb $(FLOW)/synchronizers.txt FORCE
+	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/02_grid.odb $(FLOW)/synchronizers.txt,openroad -version)
+
+$(STAMPS)/detail_place: $(FLOW)/03_global_place.odb FORCE
+	$(call stamp,flow/detail_place.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/03_global_place.odb,openroad -version)
+
+$(FLOW)/01_floorplan.odb: $(STAMPS)/floorplan
+$(FLOW)/02_grid.odb: $(STAMPS)/grid
+$(FLOW)/03_global_place.odb: $(STAMPS)/global_place
+$(FLOW)/04_detail_place.odb: $(STAMPS)/detail_place
+
+$(FLOW)/%.odb:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
+	grep -E "^($(subst $(firstword $(subst _, ,$*))_,,$*)|scan|chain): " $(LOGS)/$*.log
+
+# checks on the placed design
+check-flow: $(FLOW)/03_global_place.odb
+	CHECK_MODE=func $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_func.log | grep check_flow
+	CHECK_MODE=shift $(OPENROAD) flow/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_shift.log | grep check_flow
+
+check-floorplan: $(FLOW)/03_global_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep check_floorplan
+
+check-placed: $(FLOW)/04_detail_place.odb
+	CHECK_DB=$(FLOW)/04_detail_place.odb CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+		| tee $(LOGS)/check_placed.log | grep check_floorplan
+	CHECK_DB=$(FLOW)/04_detail_place.odb CHECK_MODE=func $(OPENROAD) flow/check_flow.tcl 2>&1 \
+		| tee $(LOGS)/check_placed_func.log | grep check_flow
+	CHECK_DB=$(FLOW)/04_detail_place.odb CHECK_MODE=shift $(OPENROAD) flow/check_flow.tcl 2>&1 \
+		| tee $(LOGS)/check_placed_shift.log | grep check_flow
+
+check-cells: $(FLOW)/synth.v
+	python3 scripts/check_cells.py --cells $(CELLS) $(FLOW)/synth.v
+
+# The checkers must be seen to fail. These targets pass only when the check
+# rejects a known bad input.
+check-cells-bad: $(CELLS)/allowed.txt
+	@mkdir -p $(LOGS)
+	@if python3 scripts/check_cells.py --cells $(CELLS) tests/cases/banned_cell.v tests/cases/banned_cell.gds \
+		> $(LOGS)/check_cells_bad.log 2>&1; then cat $(LOGS)/check_cells_bad.log; echo "check_cells passed a banned cell"; exit 1; fi
+	grep FAIL $(LOGS)/check_cells_bad.log
+	@echo "check-cells-bad: rejected as expected"
+
+check-floorplan-bad: $(FLOW)/03_global_place.odb
+	$(OPENROAD) tests/cases/bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1 || { tail -20 $(LOGS)/bad_floorplan.log; exit 1; }
+	@if CHECK_DB=build/flow-bad/03_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_bad.log 2>&1; then echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep "check_floorplan: FAIL" $(LOGS)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: rejected as expected"
+
+check-flow-bad: $(FLOW)/03_global_place.odb
+	$(OPENROAD) tests/cases/bad_flow.tcl > $(LOGS)/bad_flow.log 2>&1 || { tail -20 $(LOGS)/bad_flow.log; exit 1; }
+	@if CHECK_DB=build/flow-bad/03_flow.odb $(OPENROAD) flow/check_flow.tcl \
+		> $(LOGS)/check_flow_bad.log 2>&1; then echo "check_flow passed a damaged design"; exit 1; fi
+	grep "check_flow: FAIL" $(LOGS)/check_flow_bad.log
+	@echo "check-flow-bad: rejected as expected"
+
+ci-flow: check-cells-bad check-cells check-flow check-floorplan check-floorplan-bad check-flow-bad
+
+early: $(FLOW)/03_global_place.odb
+	signoff run signoff/harmonium.toml --early $(FLOW)/03_global_place.odb
+
+# reference model, cases and bench
+.PHONY: model model-schedule cases bench xsim ci
+model:
+	python3 -m unittest discover -s model -t .
+
+model-schedule:
+	python3 -m model.schedule --output runs/schedule_model.rst
+
+cases:
+	python3 -m model.reference
+	python3 -m model.l_table rtl/l_table.v
+	python3 tests/gen_cases.py --lanes 6
+
+bench:
+	signoff run signoff/harmonium.toml --only lock,design,bench --out build/signoff-bench
+
+xsim:
+	scripts/xsim.sh
+
+# the landing checks
+ci: model
+	signoff run signoff/harmonium.toml --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) xsim
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+include flow/checks.mk
+
+clean:
+	rm -rf $(FLOW) $(CELLS) build/flow-bad
+
+FORCE:
