@@ -175,15 +175,12 @@ module channel_unit (
   wire         sum_valid;
   wire         sum_ready;
   wire [1:0]   sum_kind;
-  wire [18:0]  sum_payload;
   wire [1:0]   sum_cells;
   wire [6:0]   sum_col;
   wire [6:0]   sum_row;
   wire [9:0]   sum_flags;
   wire [59:0]  sum_luv;
   wire         sum_grad;
-  wire         sum_set;
-  wire         mo_set;
   wire [153:0] mo_sums;
   wire         mo_release;
 
@@ -235,15 +232,12 @@ module channel_unit (
     .sum_valid   (sum_valid),
     .sum_ready   (sum_ready),
     .sum_kind    (sum_kind),
-    .sum_payload (sum_payload),
     .sum_cells   (sum_cells),
     .sum_col     (sum_col),
     .sum_row     (sum_row),
     .sum_flags   (sum_flags),
     .sum_luv     (sum_luv),
     .sum_grad    (sum_grad),
-    .sum_set     (sum_set),
-    .mo_set      (mo_set),
     .mo_sums     (mo_sums),
     .mo_release  (mo_release)
   );
@@ -256,15 +250,12 @@ module channel_unit (
     .sum_valid   (sum_valid),
     .sum_ready   (sum_ready),
     .sum_kind    (sum_kind),
-    .sum_payload (sum_payload),
     .sum_cells   (sum_cells),
     .sum_col     (sum_col),
     .sum_row     (sum_row),
     .sum_flags   (sum_flags),
     .sum_luv     (sum_luv),
     .sum_grad    (sum_grad),
-    .sum_set     (sum_set),
-    .mo_set      (mo_set),
     .mo_sums     (mo_sums),
     .mo_release  (mo_release),
     .port_req    (sums_req),

@@ -11,24 +11,16 @@ module cu_gradient (
   output [2:0] bin
 );
 
-  // absolute differences and the sign of the folded gy
-  wire [7:0] gx_fwd;
-  wire [7:0] gx_back;
-  wire [7:0] gy_fwd;
-  wire [7:0] gy_back;
-  wire       gx_neg;
-  wire       gy_neg;
-  wire       gx_zero;
-  wire       gy_zero;
+  // differences, their magnitudes and the sign of the folded gy
+  wire [8:0] gx;
+  wire [8:0] gy;
+  wire [7:0] gx_abs;
+  wire [7:0] gy_abs;
 
-  assign gx_fwd = right - left;
-  assign gx_back = left - right;
-  assign gy_fwd = down - up;
-  assign gy_back = up - down;
-  assign gx_neg = right < left;
-  assign gy_neg = down < up;
-  assign gx_zero = right == left;
-  assign gy_zero = down == up;
+  assign gx = {1'b0, right} - {1'b0, left};
+  assign gy = {1'b0, down} - {1'b0, up};
+  assign gx_abs = gx[8] ? 8'd0 - gx[7:0] : gx[7:0];
+  assign gy_abs = gy[8] ? 8'd0 - gy[7:0] : gy[7:0];
 
   reg  [7:0] abs_x;
   reg  [7:0] abs_y;
@@ -48,26 +40,24 @@ module cu_gradient (
       abs_y <= 0;
       lower <= 0;
     end else begin
-      abs_x <= gx_neg ? gx_back : gx_fwd;
-      abs_y <= gy_neg ? gy_back : gy_fwd;
-      lower <= ~gx_zero & ~gy_zero & (gx_neg != gy_neg);
+      abs_x <= gx_abs;
+      abs_y <= gy_abs;
+      lower <= (gx != 9'd0) & (gy != 9'd0) & (gx[8] ^ gy[8]);
     end
   end
 
   // ordering, the diagonal term and the bin thresholds
   wire        x_larger;
-  wire [9:0]  third_x;
-  wire [9:0]  third_y;
-  wire [18:0] lhs;
-  wire [19:0] rhs_low;
-  wire [19:0] rhs_high;
+  wire [7:0]  smaller;
+  wire [9:0]  third;
+  wire [20:0] margin_low;
+  wire [20:0] margin_high;
 
   assign x_larger = abs_x >= abs_y;
-  assign third_x = {abs_x, 1'b0} + abs_x;
-  assign third_y = {abs_y, 1'b0} + abs_y;
-  assign lhs = {abs_y, 10'd0};
-  assign rhs_low = {abs_x, 9'd0} + {abs_x, 6'd0} + {abs_x, 4'd0} - abs_x;
-  assign rhs_high = {abs_x, 11'd0} - {abs_x, 8'd0} - {abs_x, 4'd0} - {abs_x, 1'd0};
+  assign smaller = x_larger ? abs_y : abs_x;
+  assign third = {smaller, 1'b0} + smaller;
+  assign margin_low = {3'd0, abs_y, 10'd0} - {3'd0, abs_x, 9'd0} - {7'd0, abs_x, 6'd0} - {9'd0, abs_x, 4'd0} + {13'd0, abs_x};
+  assign margin_high = {3'd0, abs_y, 10'd0} - {2'd0, abs_x, 11'd0} + {5'd0, abs_x, 8'd0} + {9'd0, abs_x, 4'd0} + {12'd0, abs_x, 1'd0};
 
   reg  [7:0] larger;
   reg  [6:0] eighth;
@@ -84,9 +74,9 @@ module cu_gradient (
       lower_2 <= 0;
     end else begin
       larger <= x_larger ? abs_x : abs_y;
-      eighth <= x_larger ? third_y[9:3] : third_x[9:3];
-      above_low <= {1'b0, lhs} >= rhs_low;
-      above_high <= {1'b0, lhs} >= rhs_high;
+      eighth <= third[9:3];
+      above_low <= ~margin_low[20];
+      above_high <= ~margin_high[20];
       lower_2 <= lower;
     end
   end

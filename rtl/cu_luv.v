@@ -18,15 +18,16 @@ module cu_luv (
   output [7:0]  out_v
 );
 
-  localparam STAGES = 19;
+  localparam STAGES = 11;
   localparam KIND_START = 2'd1;
+  localparam KIND_END = 2'd2;
+  localparam KIND_CUT = 2'd3;
 
   genvar i;
 
-  // stage control
+  // stage control, where a cut level end travels as kind 3
   reg  [STAGES-1:0] valid;
   reg  [1:0]        kind [0:STAGES-1];
-  reg  [STAGES-1:0] cut;
 
   reg        start_busy;
   reg [22:0] start_data;
@@ -61,10 +62,8 @@ module cu_luv (
   always @(posedge gclk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       kind[0] <= 2'd0;
-      cut[0] <= 1'b0;
     end else begin
-      kind[0] <= in_kind;
-      cut[0] <= in_data[0];
+      kind[0] <= ((in_kind == KIND_END) & in_data[0]) ? KIND_CUT : in_kind;
     end
   end
 
@@ -73,17 +72,14 @@ module cu_luv (
       always @(posedge gclk_ctrl or negedge rst_n) begin
         if (!rst_n) begin
           kind[i] <= 2'd0;
-          cut[i] <= 1'b0;
         end else begin
           kind[i] <= kind[i-1];
-          cut[i] <= cut[i-1];
         end
       end
     end
   endgenerate
 
   // level start payload, one start in flight at a time
-
   assign start_in = take & (in_kind == KIND_START);
   assign start_out = valid[STAGES-1] & out_ready & (kind[STAGES-1] == KIND_START);
 
@@ -146,42 +142,7 @@ module cu_luv (
     end
   end
 
-  // colour products
-  reg [14:0] xr;
-  reg [14:0] xg;
-  reg [13:0] xb;
-  reg [13:0] yr;
-  reg [15:0] yg;
-  reg [12:0] yb;
-  reg [10:0] zr;
-  reg [12:0] zg;
-  reg [15:0] zb;
-
-  always @(posedge gclk_data[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      xr <= 0;
-      xg <= 0;
-      xb <= 0;
-      yr <= 0;
-      yg <= 0;
-      yb <= 0;
-      zr <= 0;
-      zg <= 0;
-      zb <= 0;
-    end else begin
-      xr <= {red, 6'd0} + {red, 5'd0} + {red, 3'd0} + red;
-      xg <= {green, 6'd0} + {green, 4'd0} + {green, 3'd0} + {green, 1'd0} + green;
-      xb <= {blue, 5'd0} + {blue, 3'd0} + {blue, 2'd0} + {blue, 1'd0};
-      yr <= {red, 5'd0} + {red, 4'd0} + {red, 2'd0} + {red, 1'd0};
-      yg <= {green, 7'd0} + {green, 5'd0} + {green, 4'd0} + {green, 2'd0} + {green, 1'd0} + green;
-      yb <= {blue, 4'd0} + {blue, 1'd0} + blue;
-      zr <= {red, 2'd0} + red;
-      zg <= {green, 4'd0} + {green, 3'd0} + {green, 2'd0} + {green, 1'd0};
-      zb <= {blue, 7'd0} + {blue, 6'd0} + {blue, 5'd0} + {blue, 4'd0} + {blue, 1'd0};
-    end
-  end
-
-  // X, Y and Z
+  // X, Y and Z as shift-add sums
   reg  [7:0]  cie_x;
   reg  [7:0]  cie_y;
   reg  [8:0]  cie_z;
@@ -189,11 +150,11 @@ module cu_luv (
   wire [16:0] sum_y;
   wire [16:0] sum_z;
 
-  assign sum_x = xr + xg + xb;
-  assign sum_y = yr + yg + yb;
-  assign sum_z = zr + zg + zb;
+  assign sum_x = {red, 7'd0} - {red, 4'd0} - {red, 3'd0} + red + {green, 7'd0} - {green, 5'd0} - {green, 2'd0} - green + {blue, 5'd0} + {blue, 4'd0} - {blue, 1'd0};
+  assign sum_y = {red, 6'd0} - {red, 3'd0} - {red, 1'd0} + {green, 8'd0} - {green, 6'd0} - {green, 3'd0} - green + {blue, 4'd0} + {blue, 2'd0} - blue;
+  assign sum_z = {red, 2'd0} + red + {green, 5'd0} - {green, 1'd0} + {blue, 8'd0} - {blue, 4'd0} + {blue, 1'd0};
 
-  always @(posedge gclk_data[2] or negedge rst_n) begin
+  always @(posedge gclk_data[1] or negedge rst_n) begin
     if (!rst_n) begin
       cie_x <= 0;
       cie_y <= 0;
@@ -207,50 +168,54 @@ module cu_luv (
 
   // luminance, divisor and first remainders
   wire [7:0]  lum_table;
-  wire [7:0]  lum [3:13];
-  wire [12:0] divisor [3:13];
-  wire [12:0] rem_u [3:13];
-  wire [12:0] rem_v [3:13];
-  wire [9:0]  quot_u [4:13];
-  wire [9:0]  quot_v [4:13];
-  wire        sat_u [4:13];
-  wire        sat_v [4:13];
-  reg  [7:0]  lum_3;
-  reg  [12:0] divisor_3;
-  reg  [12:0] rem_u_3;
-  reg  [12:0] rem_v_3;
+  wire [7:0]  lum [2:7];
+  wire [12:0] divisor [2:7];
+  wire [12:0] rem_u [2:7];
+  wire [12:0] rem_v [2:7];
+  wire [9:0]  quot_u [3:7];
+  wire [9:0]  quot_v [3:7];
+  wire        sat_u [3:7];
+  wire        sat_v [3:7];
+  reg  [7:0]  lum_2;
+  reg  [12:0] divisor_2;
+  reg  [12:0] rem_u_2;
+  reg  [12:0] rem_v_2;
 
   l_table u_l_table (
     .y (cie_y),
     .l (lum_table)
   );
 
-  always @(posedge gclk_data[3] or negedge rst_n) begin
+  always @(posedge gclk_data[2] or negedge rst_n) begin
     if (!rst_n) begin
-      lum_3 <= 0;
-      divisor_3 <= 0;
-      rem_u_3 <= 0;
-      rem_v_3 <= 0;
+      lum_2 <= 0;
+      divisor_2 <= 0;
+      rem_u_2 <= 0;
+      rem_v_2 <= 0;
     end else begin
-      lum_3 <= lum_table;
-      divisor_3 <= cie_x + {cie_y, 4'd0} - cie_y + {cie_z, 1'd0} + cie_z;
-      rem_u_3 <= {3'd0, cie_x, 2'd0};
-      rem_v_3 <= {cie_y, 3'd0} + cie_y;
+      lum_2 <= lum_table;
+      divisor_2 <= cie_x + {cie_y, 4'd0} - cie_y + {cie_z, 1'd0} + cie_z;
+      rem_u_2 <= {3'd0, cie_x, 2'd0};
+      rem_v_2 <= {cie_y, 3'd0} + cie_y;
     end
   end
 
-  assign lum[3] = lum_3;
-  assign divisor[3] = divisor_3;
-  assign rem_u[3] = rem_u_3;
-  assign rem_v[3] = rem_v_3;
+  assign lum[2] = lum_2;
+  assign divisor[2] = divisor_2;
+  assign rem_u[2] = rem_u_2;
+  assign rem_v[2] = rem_v_2;
 
-  // ten restoring steps for u' and v'
+  // ten restoring steps for u' and v', two in each stage
   generate
-    for (i = 4; i < 14; i = i + 1) begin : g_div
+    for (i = 3; i < 8; i = i + 1) begin : g_div
+      wire [12:0] half_u;
+      wire [12:0] half_v;
       wire [12:0] next_u;
       wire [12:0] next_v;
-      wire        bit_u;
-      wire        bit_v;
+      wire        high_u;
+      wire        high_v;
+      wire        low_u;
+      wire        low_v;
       reg  [7:0]  lum_q;
       reg  [12:0] divisor_q;
       reg  [12:0] rem_u_q;
@@ -260,18 +225,32 @@ module cu_luv (
       reg         sat_u_q;
       reg         sat_v_q;
 
-      cu_div_step u_step_u (
+      cu_div_step u_step_u_high (
         .divisor  (divisor[i-1]),
         .rem_in   (rem_u[i-1]),
-        .rem_out  (next_u),
-        .quotient (bit_u)
+        .rem_out  (half_u),
+        .quotient (high_u)
       );
 
-      cu_div_step u_step_v (
+      cu_div_step u_step_u_low (
+        .divisor  (divisor[i-1]),
+        .rem_in   (half_u),
+        .rem_out  (next_u),
+        .quotient (low_u)
+      );
+
+      cu_div_step u_step_v_high (
         .divisor  (divisor[i-1]),
         .rem_in   (rem_v[i-1]),
+        .rem_out  (half_v),
+        .quotient (high_v)
+      );
+
+      cu_div_step u_step_v_low (
+        .divisor  (divisor[i-1]),
+        .rem_in   (half_v),
         .rem_out  (next_v),
-        .quotient (bit_v)
+        .quotient (low_v)
       );
 
       always @(posedge gclk_data[i] or negedge rst_n) begin
@@ -288,7 +267,7 @@ module cu_luv (
         end
       end
 
-      if (i == 4) begin : g_first
+      if (i == 3) begin : g_first
         always @(posedge gclk_data[i] or negedge rst_n) begin
           if (!rst_n) begin
             quot_u_q <= 0;
@@ -296,8 +275,8 @@ module cu_luv (
             sat_u_q <= 0;
             sat_v_q <= 0;
           end else begin
-            quot_u_q <= {9'd0, bit_u};
-            quot_v_q <= {9'd0, bit_v};
+            quot_u_q <= {8'd0, high_u, low_u};
+            quot_v_q <= {8'd0, high_v, low_v};
             sat_u_q <= rem_u[i-1] >= divisor[i-1];
             sat_v_q <= rem_v[i-1] >= divisor[i-1];
           end
@@ -310,8 +289,8 @@ module cu_luv (
             sat_u_q <= 0;
             sat_v_q <= 0;
           end else begin
-            quot_u_q <= {quot_u[i-1][8:0], bit_u};
-            quot_v_q <= {quot_v[i-1][8:0], bit_v};
+            quot_u_q <= {quot_u[i-1][7:0], high_u, low_u};
+            quot_v_q <= {quot_v[i-1][7:0], high_v, low_v};
             sat_u_q <= sat_u[i-1];
             sat_v_q <= sat_v[i-1];
           end
@@ -332,121 +311,71 @@ module cu_luv (
   // offsets from the white point
   reg  signed [10:0] diff_u;
   reg  signed [10:0] diff_v;
+  reg         [7:0]  lum_8;
   wire        [9:0]  pu;
   wire        [9:0]  pv;
-  wire signed [10:0] pu_signed;
-  wire signed [10:0] pv_signed;
 
-  assign pu = sat_u[13] ? 10'd1023 : quot_u[13];
-  assign pv = sat_v[13] ? 10'd1023 : quot_v[13];
-  assign pu_signed = {1'b0, pu};
-  assign pv_signed = {1'b0, pv};
+  assign pu = sat_u[7] ? 10'd1023 : quot_u[7];
+  assign pv = sat_v[7] ? 10'd1023 : quot_v[7];
 
-  reg [7:0] lum_14;
-  reg [7:0] lum_15;
-  reg [7:0] lum_16;
-  reg [7:0] lum_17;
-
-  always @(posedge gclk_data[14] or negedge rst_n) begin
+  always @(posedge gclk_data[8] or negedge rst_n) begin
     if (!rst_n) begin
-      lum_14 <= 0;
+      lum_8 <= 0;
       diff_u <= 0;
       diff_v <= 0;
     end else begin
-      lum_14 <= lum[13];
-      diff_u <= pu_signed - 11'sd203;
-      diff_v <= pv_signed - 11'sd480;
+      lum_8 <= lum[7];
+      diff_u <= $signed({1'b0, pu}) - 11'sd203;
+      diff_v <= $signed({1'b0, pv}) - 11'sd480;
     end
   end
 
-  // L times the offsets, in two nibble halves
-  reg  signed [14:0] part_u_low;
-  reg  signed [14:0] part_u_high;
-  reg  signed [14:0] part_v_low;
-  reg  signed [14:0] part_v_high;
-  wire signed [4:0]  lum_low;
-  wire signed [4:0]  lum_high;
+  // L times the offsets
+  reg  signed [18:0] prod_u;
+  reg  signed [18:0] prod_v;
+  reg         [7:0]  lum_9;
+  wire signed [8:0]  lum_signed;
 
-  assign lum_low = {1'b0, lum_14[3:0]};
-  assign lum_high = {1'b0, lum_14[7:4]};
+  assign lum_signed = {1'b0, lum_8};
 
-  always @(posedge gclk_data[15] or negedge rst_n) begin
+  always @(posedge gclk_data[9] or negedge rst_n) begin
     if (!rst_n) begin
-      lum_15 <= 0;
-      part_u_low <= 0;
-      part_u_high <= 0;
-      part_v_low <= 0;
-      part_v_high <= 0;
-    end else begin
-      lum_15 <= lum_14;
-      part_u_low <= diff_u * lum_low;
-      part_u_high <= diff_u * lum_high;
-      part_v_low <= diff_v * lum_low;
-      part_v_high <= diff_v * lum_high;
-    end
-  end
-
-  reg signed [18:0] prod_u;
-  reg signed [18:0] prod_v;
-
-  always @(posedge gclk_data[16] or negedge rst_n) begin
-    if (!rst_n) begin
-      lum_16 <= 0;
+      lum_9 <= 0;
       prod_u <= 0;
       prod_v <= 0;
     end else begin
-      lum_16 <= lum_15;
-      prod_u <= part_u_low + (part_u_high <<< 4);
-      prod_v <= part_v_low + (part_v_high <<< 4);
+      lum_9 <= lum_8;
+      prod_u <= diff_u * lum_signed;
+      prod_v <= diff_v * lum_signed;
     end
   end
 
-  // scale, keeping only the integer part
-  reg  signed [10:0] scaled_u;
-  reg  signed [10:0] scaled_v;
-  wire signed [26:0] full_u;
-  wire signed [27:0] full_v;
-
-  assign full_u = (prod_u <<< 8) - (prod_u <<< 4) - (prod_u <<< 2) - prod_u;
-  assign full_v = (prod_v <<< 8) + (prod_v <<< 6) - (prod_v <<< 1);
-
-  always @(posedge gclk_data[17] or negedge rst_n) begin
-    if (!rst_n) begin
-      lum_17 <= 0;
-      scaled_u <= 0;
-      scaled_v <= 0;
-    end else begin
-      lum_17 <= lum_16;
-      scaled_u <= full_u[26:16];
-      scaled_v <= full_v[26:16];
-    end
-  end
-
-  // offset and clamp
+  // Scale and offset in one sum. The offsets are whole multiples of 2^16, so adding them before
+  // the shift gives the same integer part, and U and V never leave 0 to 255.
   reg  [7:0]         final_u;
   reg  [7:0]         final_v;
   reg  [7:0]         final_lum;
-  wire signed [11:0] shifted_u;
-  wire signed [11:0] shifted_v;
+  wire signed [26:0] full_u;
+  wire signed [27:0] full_v;
 
-  assign shifted_u = scaled_u + 12'sd96;
-  assign shifted_v = scaled_v + 12'sd136;
+  assign full_u = (prod_u <<< 8) - (prod_u <<< 4) - (prod_u <<< 2) - prod_u + 27'sd6291456;
+  assign full_v = (prod_v <<< 8) + (prod_v <<< 6) - (prod_v <<< 1) + 28'sd8912896;
 
-  always @(posedge gclk_data[18] or negedge rst_n) begin
+  always @(posedge gclk_data[10] or negedge rst_n) begin
     if (!rst_n) begin
       final_lum <= 0;
       final_u <= 0;
       final_v <= 0;
     end else begin
-      final_lum <= lum_17;
-      final_u <= shifted_u[11] ? 8'd0 : (shifted_u[10:8] != 3'd0) ? 8'd255 : shifted_u[7:0];
-      final_v <= shifted_v[11] ? 8'd0 : (shifted_v[10:8] != 3'd0) ? 8'd255 : shifted_v[7:0];
+      final_lum <= lum_9;
+      final_u <= full_u[23:16];
+      final_v <= full_v[23:16];
     end
   end
 
   assign out_valid = valid[STAGES-1];
-  assign out_kind = kind[STAGES-1];
-  assign out_cut = cut[STAGES-1];
+  assign out_kind = (kind[STAGES-1] == KIND_CUT) ? KIND_END : kind[STAGES-1];
+  assign out_cut = kind[STAGES-1] == KIND_CUT;
   assign out_start = start_data;
   assign out_lum = final_lum;
   assign out_u = final_u;

@@ -6,15 +6,12 @@ module cu_sums (
   input          sum_valid,
   output         sum_ready,
   input  [1:0]   sum_kind,
-  input  [18:0]  sum_payload,
   input  [1:0]   sum_cells,
   input  [6:0]   sum_col,
   input  [6:0]   sum_row,
   input  [9:0]   sum_flags,
   input  [59:0]  sum_luv,
   input          sum_grad,
-  input          sum_set,
-  output         mo_set,
   input  [153:0] mo_sums,
   output         mo_release,
 
@@ -43,14 +40,12 @@ module cu_sums (
   // word being summed
   reg         busy;
   reg  [1:0]  kind;
-  reg  [18:0] payload;
   reg  [1:0]  cells;
   reg  [6:0]  col;
   reg  [6:0]  row;
   reg  [9:0]  flags;
   reg  [59:0] luv;
   reg         grad;
-  reg         set;
   wire [153:0] mo;
   reg         second;
   reg  [1:0]  step;
@@ -77,20 +72,15 @@ module cu_sums (
   assign need_write_0 = flags[8];
   assign need_write_1 = flags[9];
 
-  // output queue
-  reg  [1:0]  queue_count;
-  reg         queue_head;
-  wire [1:0]  queue_kind [0:1];
-  wire [79:0] queue_data [0:1];
-  wire [6:0]  queue_row [0:1];
-  wire [6:0]  queue_col [0:1];
-  wire        queue_space;
+  // output register, refilled only once it is empty so that cu_ready stays off the port request
+  reg         out_valid;
+  wire        out_space;
   wire        push;
   wire        pop;
   wire [1:0]  push_kind;
   wire [79:0] push_data;
 
-  assign queue_space = queue_count != 2'd2;
+  assign out_space = ~out_valid;
 
   // step control
   wire is_word;
@@ -103,12 +93,12 @@ module cu_sums (
   assign is_word = kind == KIND_WORD;
   assign last_cell = (second == 1'b1) | (cells == 2'd1);
   assign step_need = is_word & ((step == 2'd0) ? need_read_0 : (step == 2'd1) ? need_read_1 : (step == 2'd2) ? need_write_0 : need_write_1);
-  assign port_req = busy & step_need & ((step != 2'd3) | ~emit | queue_space);
-  assign step_done = busy & is_word & (~step_need | port_grant) & ((step != 2'd3) | ~emit | queue_space);
-  assign finish = (busy & ~is_word & queue_space) | (step_done & (step == 2'd3) & last_cell);
+  assign port_req = busy & step_need & ((step != 2'd3) | ~emit | out_space);
+  assign step_done = busy & is_word & (~step_need | port_grant) & ((step != 2'd3) | ~emit | out_space);
+  assign finish = (busy & ~is_word & out_space) | (step_done & (step == 2'd3) & last_cell);
   assign sum_ready = ~busy;
   assign load = sum_valid & ~busy & ((sum_kind != KIND_WORD) | (sum_cells != 2'd0));
-  assign push = (busy & ~is_word & queue_space) | (step_done & (step == 2'd3) & emit);
+  assign push = (busy & ~is_word & out_space) | (step_done & (step == 2'd3) & emit);
   assign push_kind = kind;
 
   always @(posedge clk or negedge rst_n) begin
@@ -145,30 +135,25 @@ module cu_sums (
   always @(posedge gclk_load or negedge rst_n) begin
     if (!rst_n) begin
       kind <= 0;
-      payload <= 0;
       cells <= 0;
       col <= 0;
       row <= 0;
       flags <= 0;
       luv <= 0;
       grad <= 0;
-      set <= 0;
     end else begin
       kind <= sum_kind;
-      payload <= sum_payload;
       cells <= sum_cells;
       col <= sum_col;
       row <= sum_row;
       flags <= sum_flags;
       luv <= sum_luv;
       grad <= sum_grad & (sum_kind == KIND_WORD);
-      set <= sum_set;
     end
   end
 
-  // the gradient sums stay in the window's set until the word is done
+  // the gradient sums stay in the window's held registers until the word is done
   assign mo = mo_sums;
-  assign mo_set = set;
   assign mo_release = finish & grad;
 
   // read registers at the macro output
@@ -207,7 +192,8 @@ module cu_sums (
     end
   end
 
-  // field sums of the current cell
+  // Field sums of the current cell. A sum starts at 8 instead of 0, so that the rounded mean is
+  // its top eight bits.
   wire [6:0]  cell_col;
   wire [29:0] luv_cell;
   wire [76:0] mo_cell;
@@ -224,14 +210,14 @@ module cu_sums (
       wire [11:0] old;
       wire [11:0] add;
       wire [11:0] total;
-      wire [12:0] round_sum;
+      wire [11:0] finished;
 
-      assign old = luv_keep ? read_0[12*n+11:12*n] : 12'd0;
+      assign old = luv_keep ? read_0[12*n+11:12*n] : 12'd8;
       assign add = luv_on ? {2'd0, luv_cell[10*n+9:10*n]} : 12'd0;
       assign total = old + add;
       assign sum_0[12*n+11:12*n] = total;
-      assign round_sum = (emit_old ? read_0[12*n+11:12*n] : total) + 12'd8;
-      assign rounded[8*n+7:8*n] = round_sum[11:4];
+      assign finished = emit_old ? read_0[12*n+11:12*n] : total;
+      assign rounded[8*n+7:8*n] = finished[11:4];
     end
 
     for (n = 0; n < 7; n = n + 1) begin : g_mo
@@ -239,14 +225,12 @@ module cu_sums (
       wire [11:0] old;
       wire [11:0] add;
       wire [11:0] total;
-      wire [12:0] round_sum;
 
       assign word = (n < 2) ? read_0 : read_1;
-      assign old = mo_keep ? word[12*((n+3)%5)+11:12*((n+3)%5)] : 12'd0;
+      assign old = mo_keep ? word[12*((n+3)%5)+11:12*((n+3)%5)] : 12'd8;
       assign add = mo_on ? {1'b0, mo_cell[11*n+10:11*n]} : 12'd0;
       assign total = old + add;
-      assign round_sum = total + 12'd8;
-      assign rounded[8*n+31:8*n+24] = round_sum[11:4];
+      assign rounded[8*n+31:8*n+24] = total[11:4];
 
       if (n < 2) begin : g_word_0
         assign sum_0[12*n+47:12*n+36] = total;
@@ -261,65 +245,51 @@ module cu_sums (
   assign port_addr = {1'b1, cell_col, step[0]};
   assign port_wdata = step[0] ? {4'd0, sum_1} : {4'd0, sum_0};
 
-  // output queue
-  wire queue_tail;
+  // output register
+  reg  [1:0]  out_kind;
+  reg  [79:0] out_data;
+  reg  [6:0]  out_row;
+  reg  [6:0]  out_col;
+  wire        gclk_out;
 
-  assign pop = (queue_count != 2'd0) & cu_ready;
-  assign push_data = is_word ? rounded : {61'd0, payload};
-  assign queue_tail = queue_head ^ queue_count[0];
+  assign pop = out_valid & cu_ready;
+  assign push_data = is_word ? rounded : {61'd0, luv[18:0]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
-      queue_head <= 1'b0;
-    end else begin
-      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
-      if (pop) begin
-        queue_head <= ~queue_head;
-      end
+      out_valid <= 1'b0;
+    end else if (push) begin
+      out_valid <= 1'b1;
+    end else if (pop) begin
+      out_valid <= 1'b0;
     end
   end
 
-  generate
-    for (n = 0; n < 2; n = n + 1) begin : g_entry
-      reg  [1:0]  kind_q;
-      reg  [79:0] data_q;
-      reg  [6:0]  row_q;
-      reg  [6:0]  col_q;
-      wire        gclk;
+  clock_gate u_gate_out (
+    .clk     (clk),
+    .en      (push),
+    .scan_en (scan_en),
+    .gclk    (gclk_out)
+  );
 
-      clock_gate u_gate_entry (
-        .clk     (clk),
-        .en      (push & (queue_tail == n)),
-        .scan_en (scan_en),
-        .gclk    (gclk)
-      );
-
-      always @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
-          kind_q <= 0;
-          data_q <= 0;
-          row_q <= 0;
-          col_q <= 0;
-        end else begin
-          kind_q <= push_kind;
-          data_q <= push_data;
-          row_q <= row;
-          col_q <= cell_col;
-        end
-      end
-
-      assign queue_kind[n] = kind_q;
-      assign queue_data[n] = data_q;
-      assign queue_row[n] = row_q;
-      assign queue_col[n] = col_q;
+  always @(posedge gclk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      out_kind <= 0;
+      out_data <= 0;
+      out_row <= 0;
+      out_col <= 0;
+    end else begin
+      out_kind <= push_kind;
+      out_data <= push_data;
+      out_row <= row;
+      out_col <= cell_col;
     end
-  endgenerate
+  end
 
-  assign cu_valid = queue_count != 2'd0;
-  assign cu_kind = queue_kind[queue_head];
-  assign cu_data = queue_data[queue_head];
-  assign cu_row = queue_row[queue_head];
-  assign cu_col = queue_col[queue_head];
+  assign cu_valid = out_valid;
+  assign cu_kind = out_kind;
+  assign cu_data = out_data;
+  assign cu_row = out_row;
+  assign cu_col = out_col;
 
 endmodule

@@ -49,15 +49,12 @@ module cu_window (
   output         sum_valid,
   input          sum_ready,
   output [1:0]   sum_kind,
-  output [18:0]  sum_payload,
   output [1:0]   sum_cells,
   output [6:0]   sum_col,
   output [6:0]   sum_row,
   output [9:0]   sum_flags,
   output [59:0]  sum_luv,
   output         sum_grad,
-  output         sum_set,
-  input          mo_set,
   output [153:0] mo_sums,
   input          mo_release
 );
@@ -69,7 +66,6 @@ module cu_window (
   // operation register
   reg         busy;
   reg  [1:0]  kind;
-  reg  [18:0] payload;
   reg  [63:0] lum_c;
   reg  [59:0] luv;
   reg  [7:0]  next_c;
@@ -101,10 +97,10 @@ module cu_window (
   reg  [2:0]  step;
   reg         steps_done_q;
   reg         need_b;
-  reg         op_set;
-  reg         next_set;
-  reg  [1:0]  set_busy;
-  reg  [1:0]  set_filling;
+  reg  [1:0]  fill_count;
+  reg         fill_ready;
+  reg         held;
+  wire        copy;
 
   wire        is_word;
   wire        accept;
@@ -121,7 +117,7 @@ module cu_window (
   assign last_step = step == (double_mode ? 3'd7 : 3'd3);
   assign step_ok = (double_mode & ~step[2]) | ((have_a | ~need_a) & (have_b | ~need_b));
   assign step_go = busy & is_word & grad & ~steps_done_q & acc_free & step_ok;
-  assign acc_free = (step != 3'd0) | ~set_busy[op_set];
+  assign acc_free = (step != 3'd0) | (fill_count == 2'd0) | ((fill_count == 2'd1) & ~held);
   assign steps_done = ~grad | steps_done_q | (step_go & last_step);
   assign done = busy & (~is_word | ((pending == 3'd0) & (have_a | ~need_a) & steps_done)) & out_free;
   assign accept = op_valid & op_ready;
@@ -145,14 +141,8 @@ module cu_window (
       have_b <= 1'b0;
       step <= 3'd0;
       steps_done_q <= 1'b0;
-      next_set <= 1'b0;
-      op_set <= 1'b0;
     end else begin
-      if (step_go & (step == 3'd0)) begin
-        next_set <= ~next_set;
-      end
       if (accept) begin
-        op_set <= (step_go & (step == 3'd0)) ? ~next_set : next_set;
         busy <= 1'b1;
         pending <= (op_kind == KIND_WORD) ? {op_wr_c, op_rd_b, op_rd_a} : 3'd0;
         have_a <= 1'b0;
@@ -189,10 +179,10 @@ module cu_window (
     .gclk    (gclk_op)
   );
 
+  // a level start or end carries its payload in the sums field
   always @(posedge gclk_op or negedge rst_n) begin
     if (!rst_n) begin
       kind <= 0;
-      payload <= 0;
       lum_c <= 0;
       luv <= 0;
       next_c <= 0;
@@ -212,9 +202,8 @@ module cu_window (
       need_b <= 0;
     end else begin
       kind <= op_kind;
-      payload <= op_payload;
       lum_c <= op_lum;
-      luv <= {op_vsum, op_usum, op_lsum};
+      luv <= (op_kind == KIND_WORD) ? {op_vsum, op_usum, op_lsum} : {41'd0, op_payload};
       next_c <= op_next;
       addr_a <= op_addr_a;
       addr_c <= op_addr_c;
@@ -340,58 +329,58 @@ module cu_window (
   reg [2:0] token_cell;
   reg [2:0] token_first;
   reg [2:0] token_last;
-  reg [2:0] token_set;
-  integer   k;
 
-  // A set fills from the first step of its word to the last token, and stays busy until the sums
-  // stage releases it.
+  // The sums of a word build up in the fill registers and are copied to the held registers, which
+  // the sums stage reads until it releases them. A word may start while the word before it is still
+  // filling only if the held registers are free, because that copy then happens before its first
+  // token lands. A word may pass to the sums stage in the cycle of its copy, since the sums stage
+  // reads the held registers no earlier than its third step.
+  assign copy = fill_ready & (~held | mo_release);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid <= 3'd0;
-      set_busy <= 2'b00;
-      set_filling <= 2'b00;
+      fill_count <= 2'd0;
+      fill_ready <= 1'b0;
+      held <= 1'b0;
     end else begin
       token_valid <= {token_valid[1:0], step_go};
-      for (k = 0; k < 2; k = k + 1) begin
-        if (step_go & (step == 3'd0) & (op_set == k)) begin
-          set_busy[k] <= 1'b1;
-          set_filling[k] <= 1'b1;
-        end else begin
-          if (token_valid[2] & token_last[2] & (token_set[2] == k)) begin
-            set_filling[k] <= 1'b0;
-          end
-          if (mo_release & (mo_set == k)) begin
-            set_busy[k] <= 1'b0;
-          end
-        end
+      fill_count <= fill_count + {1'b0, step_go & (step == 3'd0)} - {1'b0, copy};
+      if (token_valid[2] & token_last[2]) begin
+        fill_ready <= 1'b1;
+      end else if (copy) begin
+        fill_ready <= 1'b0;
+      end
+      if (copy) begin
+        held <= 1'b1;
+      end else if (mo_release) begin
+        held <= 1'b0;
       end
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_set <= 0;
       token_cell <= 0;
       token_first <= 0;
       token_last <= 0;
     end else begin
-      token_set <= {token_set[1:0], op_set};
       token_cell <= {token_cell[1:0], step[1]};
       token_first <= {token_first[1:0], ~step[2] & ~step[0]};
       token_last <= {token_last[1:0], last_step};
     end
   end
 
-  // accumulation of M and the six bins, two sets used in turn
+  // accumulation of M and the six bins
   wire [8:0]   both;
   wire [76:0]  acc_old;
   wire [76:0]  acc_new;
-  wire [76:0]  acc [0:3];
-  wire [1:0]   acc_index;
+  wire [76:0]  fill [0:1];
+  wire [153:0] held_sums;
+  wire         gclk_held;
 
   assign both = magnitude[0] + magnitude[1];
-  assign acc_index = {token_set[2], token_cell[2]};
-  assign acc_old = acc[acc_index];
+  assign acc_old = fill[token_cell[2]];
   assign acc_new[10:0] = (token_first[2] ? 11'd0 : acc_old[10:0]) + {2'd0, both};
 
   generate
@@ -406,38 +395,53 @@ module cu_window (
       assign acc_new[11*n+21:11*n+11] = (token_first[2] ? 11'd0 : acc_old[11*n+21:11*n+11]) + {2'd0, add};
     end
 
-    for (n = 0; n < 4; n = n + 1) begin : g_acc
-      reg  [76:0] acc_q;
+    for (n = 0; n < 2; n = n + 1) begin : g_fill
+      reg  [76:0] fill_q;
+      reg  [76:0] held_q;
       wire        gclk;
 
       clock_gate u_gate (
         .clk     (clk),
-        .en      (token_valid[2] & (acc_index == n)),
+        .en      (token_valid[2] & (token_cell[2] == n)),
         .scan_en (scan_en),
         .gclk    (gclk)
       );
 
       always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-          acc_q <= 0;
+          fill_q <= 0;
         end else begin
-          acc_q <= acc_new;
+          fill_q <= acc_new;
         end
       end
 
-      assign acc[n] = acc_q;
+      always @(posedge gclk_held or negedge rst_n) begin
+        if (!rst_n) begin
+          held_q <= 0;
+        end else begin
+          held_q <= fill_q;
+        end
+      end
+
+      assign fill[n] = fill_q;
+      assign held_sums[77*n+76:77*n] = held_q;
     end
   endgenerate
 
-  assign mo_sums = mo_set ? {acc[3], acc[2]} : {acc[1], acc[0]};
+  clock_gate u_gate_held (
+    .clk     (clk),
+    .en      (copy),
+    .scan_en (scan_en),
+    .gclk    (gclk_held)
+  );
+
+  assign mo_sums = held_sums;
 
   // finished operations wait here until the sums stage takes them
   reg         out_valid;
   reg         out_grad;
-  reg         out_set;
   wire        keep;
   reg  [1:0]  out_kind;
-  reg  [18:0] out_payload;
   reg  [1:0]  out_cells;
   reg  [6:0]  out_col;
   reg  [6:0]  out_row;
@@ -447,7 +451,7 @@ module cu_window (
 
   // a word without cells has nothing left to sum and is dropped here
   assign keep = ~is_word | (cells != 2'd0);
-  assign handoff = out_valid & (~out_grad | ~set_filling[out_set]) & sum_ready;
+  assign handoff = out_valid & (~out_grad | held | copy) & sum_ready;
   assign out_free = ~out_valid | handoff;
 
   always @(posedge clk or negedge rst_n) begin
@@ -470,9 +474,7 @@ module cu_window (
   always @(posedge gclk_out or negedge rst_n) begin
     if (!rst_n) begin
       out_grad <= 0;
-      out_set <= 0;
       out_kind <= 0;
-      out_payload <= 0;
       out_cells <= 0;
       out_col <= 0;
       out_row <= 0;
@@ -480,9 +482,7 @@ module cu_window (
       out_luv <= 0;
     end else begin
       out_grad <= grad;
-      out_set <= op_set;
       out_kind <= kind;
-      out_payload <= payload;
       out_cells <= cells;
       out_col <= col;
       out_row <= row;
@@ -491,15 +491,13 @@ module cu_window (
     end
   end
 
-  assign sum_valid = out_valid & (~out_grad | ~set_filling[out_set]);
+  assign sum_valid = out_valid & (~out_grad | held | copy);
   assign sum_kind = out_kind;
-  assign sum_payload = out_payload;
   assign sum_cells = out_cells;
   assign sum_col = out_col;
   assign sum_row = out_row;
   assign sum_flags = out_flags;
   assign sum_luv = out_luv;
   assign sum_grad = out_grad;
-  assign sum_set = out_set;
 
 endmodule

@@ -3,13 +3,15 @@ module fb_output (
   input         rst_n,
   input         scan_en,
 
+  input         land,
+  input  [1:0]  land_pass,
+  input  [2:0]  land_lane,
+  input  [31:0] land_bytes,
   input         push,
   input  [1:0]  push_kind,
-  input  [95:0] push_bytes,
-  input  [6:0]  push_col,
-  input         push_last,
-  input  [6:0]  push_row,
-  output        pop,
+  input  [18:0] push_info,
+  input         close,
+  output        room,
 
   output        fb_valid,
   input         fb_ready,
@@ -20,8 +22,6 @@ module fb_output (
   output [6:0]  fb_row
 );
 
-  localparam DEPTH = 8;
-
   localparam KIND_COLUMN = 2'd0;
   localparam KIND_START = 2'd1;
 
@@ -30,28 +30,58 @@ module fb_output (
   localparam FB_DONE = 2'd2;
   localparam FB_END = 2'd3;
 
-  genvar n;
+  localparam IDLE = 2'd0;
+  localparam DRAIN = 2'd1;
+  localparam ROW = 2'd2;
+  localparam TOKEN = 2'd3;
+
   genvar j;
+  genvar p;
+  genvar n;
 
-  // results waiting for the word registers
-  reg  [3:0]   count;
-  reg  [2:0]   head;
-  wire [2:0]   tail;
-  wire [1:0]   entry_kind [0:DEPTH-1];
-  wire [95:0]  entry_bytes [0:DEPTH-1];
-  wire [6:0]   entry_col [0:DEPTH-1];
-  wire         entry_last [0:DEPTH-1];
-  wire [6:0]   entry_row [0:DEPTH-1];
-
-  assign tail = head + count[2:0];
+  // lanes, one column each, written a pass at a time
+  wire [95:0] lane [0:7];
 
   generate
-    for (n = 0; n < DEPTH; n = n + 1) begin : g_entry
+    for (j = 0; j < 8; j = j + 1) begin : g_lane
+      for (p = 0; p < 3; p = p + 1) begin : g_pass
+        reg  [31:0] bytes_q;
+        wire        gclk;
+
+        clock_gate u_gate (
+          .clk     (clk),
+          .en      (land & (land_lane == j) & (land_pass == p)),
+          .scan_en (scan_en),
+          .gclk    (gclk)
+        );
+
+        always @(posedge gclk or negedge rst_n) begin
+          if (!rst_n) begin
+            bytes_q <= 0;
+          end else begin
+            bytes_q <= land_bytes;
+          end
+        end
+
+        assign lane[j][32*p+31:32*p] = bytes_q;
+      end
+    end
+  endgenerate
+
+  // Groups and tokens are queued when their jobs start, at most two, and leave in order. A group
+  // may drain once its last column has landed.
+  reg  [1:0]  count;
+  reg         head;
+  reg         tail;
+  reg  [1:0]  landed;
+  wire [1:0]  item_kind [0:1];
+  wire [18:0] item_info [0:1];
+  wire        pop;
+
+  generate
+    for (n = 0; n < 2; n = n + 1) begin : g_item
       reg  [1:0]  kind_q;
-      reg  [95:0] bytes_q;
-      reg  [6:0]  col_q;
-      reg         last_q;
-      reg  [6:0]  row_q;
+      reg  [18:0] info_q;
       wire        gclk;
 
       clock_gate u_gate (
@@ -64,97 +94,58 @@ module fb_output (
       always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
           kind_q <= 0;
-          bytes_q <= 0;
-          col_q <= 0;
-          last_q <= 0;
-          row_q <= 0;
+          info_q <= 0;
         end else begin
           kind_q <= push_kind;
-          bytes_q <= push_bytes;
-          col_q <= push_col;
-          last_q <= push_last;
-          row_q <= push_row;
+          info_q <= push_info;
         end
       end
 
-      assign entry_kind[n] = kind_q;
-      assign entry_bytes[n] = bytes_q;
-      assign entry_col[n] = col_q;
-      assign entry_last[n] = last_q;
-      assign entry_row[n] = row_q;
+      assign item_kind[n] = kind_q;
+      assign item_info[n] = info_q;
     end
   endgenerate
 
-  // word registers, one byte lane per column of the group
-  localparam IDLE = 2'd0;
-  localparam DRAIN = 2'd1;
-  localparam ROW = 2'd2;
-
+  // drain state
   reg  [1:0]  state;
   reg  [3:0]  channel;
-  reg  [3:0]  word_col;
-  reg  [2:0]  top_byte;
-  reg         row_end;
-  reg  [6:0]  row;
-  wire [63:0] word [0:11];
-  wire        have;
+  wire [1:0]  kind;
+  wire [18:0] info;
+  wire        transfer;
   wire        is_column;
-  wire        group_full;
-  wire        token_sent;
-  wire        load;
+  wire        row_end;
+  wire [2:0]  top_byte;
 
-  assign have = count != 4'd0;
-  assign is_column = entry_kind[head] == KIND_COLUMN;
-  assign group_full = (entry_col[head][2:0] == 3'd7) | entry_last[head];
-  assign token_sent = (state == IDLE) & have & ~is_column & fb_ready;
-  assign load = (state == IDLE) & have & is_column;
-  assign pop = token_sent | load;
-
-  generate
-    for (j = 0; j < 8; j = j + 1) begin : g_lane
-      reg  [95:0] lane_q;
-      wire        gclk;
-
-      clock_gate u_gate (
-        .clk     (clk),
-        .en      (load & (entry_col[head][2:0] == j)),
-        .scan_en (scan_en),
-        .gclk    (gclk)
-      );
-
-      always @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
-          lane_q <= 0;
-        end else begin
-          lane_q <= entry_bytes[head];
-        end
-      end
-
-      for (n = 0; n < 12; n = n + 1) begin : g_word
-        if (j == 0) begin : g_first
-          assign word[n][7:0] = lane_q[8*n+7:8*n];
-        end else begin : g_masked
-          assign word[n][8*j+7:8*j] = (top_byte < j) ? 8'd0 : lane_q[8*n+7:8*n];
-        end
-      end
-    end
-  endgenerate
+  assign kind = item_kind[head];
+  assign info = item_info[head];
+  assign room = count != 2'd2;
+  assign transfer = (state == IDLE) & (landed != 2'd0);
+  assign is_column = kind == KIND_COLUMN;
+  assign row_end = info[7];
+  assign top_byte = info[2:0];
+  assign pop = ((state == DRAIN) & (channel == 4'd11) & fb_ready & ~row_end) | ((state == ROW) & fb_ready) | ((state == TOKEN) & fb_ready);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 4'd0;
-      head <= 3'd0;
+      count <= 2'd0;
+      head <= 1'b0;
+      tail <= 1'b0;
+      landed <= 2'd0;
       state <= IDLE;
       channel <= 4'd0;
     end else begin
-      count <= count + {3'b000, push} - {3'b000, pop};
-      if (pop) begin
-        head <= head + 3'd1;
+      count <= count + {1'b0, push} - {1'b0, pop};
+      if (push) begin
+        tail <= ~tail;
       end
+      if (pop) begin
+        head <= ~head;
+      end
+      landed <= landed + {1'b0, close} - {1'b0, transfer};
       case (state)
         IDLE: begin
-          if (load & group_full) begin
-            state <= DRAIN;
+          if (transfer) begin
+            state <= is_column ? DRAIN : TOKEN;
             channel <= 4'd0;
           end
         end
@@ -175,38 +166,49 @@ module fb_output (
     end
   end
 
-  wire gclk_group;
+  // The draining group is copied from the lanes, so that the next group can land, and moves down
+  // by one channel for every word sent.
+  wire [63:0] word;
+  wire        shift;
+  wire        gclk_words;
 
-  clock_gate u_gate_group (
+  assign shift = (state == DRAIN) & fb_ready;
+
+  clock_gate u_gate_words (
     .clk     (clk),
-    .en      (load & group_full),
+    .en      ((transfer & is_column) | shift),
     .scan_en (scan_en),
-    .gclk    (gclk_group)
+    .gclk    (gclk_words)
   );
 
-  always @(posedge gclk_group or negedge rst_n) begin
-    if (!rst_n) begin
-      word_col <= 0;
-      top_byte <= 0;
-      row_end <= 0;
-      row <= 0;
-    end else begin
-      word_col <= entry_col[head][6:3];
-      top_byte <= entry_col[head][2:0];
-      row_end <= entry_last[head];
-      row <= entry_row[head];
+  generate
+    for (j = 0; j < 8; j = j + 1) begin : g_column
+      reg [95:0] column_q;
+
+      always @(posedge gclk_words or negedge rst_n) begin
+        if (!rst_n) begin
+          column_q <= 0;
+        end else if (shift) begin
+          column_q <= {8'd0, column_q[95:8]};
+        end else begin
+          column_q <= lane[j];
+        end
+      end
+
+      if (j == 0) begin : g_first
+        assign word[7:0] = column_q[7:0];
+      end else begin : g_masked
+        assign word[8*j+7:8*j] = (top_byte < j) ? 8'd0 : column_q[7:0];
+      end
     end
-  end
+  endgenerate
 
   // stream
-  wire [18:0] token;
-
-  assign token = entry_bytes[head][18:0];
-  assign fb_valid = (state != IDLE) | (have & ~is_column);
-  assign fb_kind = (state == DRAIN) ? FB_WORD : (state == ROW) ? FB_DONE : (entry_kind[head] == KIND_START) ? FB_START : FB_END;
-  assign fb_data = (state == DRAIN) ? word[channel] : (state == ROW) ? 64'd0 : (entry_kind[head] == KIND_START) ? {45'd0, token} : {49'd0, token[14:8], 7'd0, token[0]};
+  assign fb_valid = state != IDLE;
+  assign fb_kind = (state == DRAIN) ? FB_WORD : (state == ROW) ? FB_DONE : (kind == KIND_START) ? FB_START : FB_END;
+  assign fb_data = (state == DRAIN) ? word : (state == ROW) ? 64'd0 : (kind == KIND_START) ? {45'd0, info} : {49'd0, info[14:8], 7'd0, info[0]};
   assign fb_ch = channel;
-  assign fb_wcol = word_col;
-  assign fb_row = row;
+  assign fb_wcol = info[6:3];
+  assign fb_row = info[14:8];
 
 endmodule

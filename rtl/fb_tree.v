@@ -5,35 +5,40 @@ module fb_tree (
   input         step,
   input  [1:0]  pass,
   input         first,
-  input         result_step,
   input  [1:0]  result_pass,
-  input  [71:0] window,
+  input  [79:0] top,
+  input  [79:0] middle,
+  input  [79:0] bottom,
+  input  [2:0]  zero,
+  input  [11:0] channels,
   input  [53:0] weights,
   input  [8:0]  shifts,
-  output [23:0] results
+  output [7:0]  result
 );
 
   genvar j;
   genvar p;
 
-  // operands of the filter served in this pass
-  wire [23:0] bytes;
+  // base channel of the filter served in this pass, where channels above 9 read as zero
+  wire [3:0]  channel;
+  wire        in_range;
   wire [17:0] weight;
-  wire [7:0]  top;
-  wire [7:0]  middle;
-  wire [7:0]  bottom;
+  wire [7:0]  top_byte;
+  wire [7:0]  middle_byte;
+  wire [7:0]  bottom_byte;
   wire signed [9:0] top_value;
   wire signed [9:0] middle_value;
   wire signed [9:0] bottom_value;
 
-  assign bytes = (pass == 2'd0) ? window[23:0] : (pass == 2'd1) ? window[47:24] : window[71:48];
+  assign channel = (pass == 2'd0) ? channels[3:0] : (pass == 2'd1) ? channels[7:4] : channels[11:8];
+  assign in_range = channel <= 4'd9;
   assign weight = (pass == 2'd0) ? weights[17:0] : (pass == 2'd1) ? weights[35:18] : weights[53:36];
-  assign top = bytes[7:0];
-  assign middle = bytes[15:8];
-  assign bottom = bytes[23:16];
-  assign top_value = {2'b00, top};
-  assign middle_value = {2'b00, middle};
-  assign bottom_value = {2'b00, bottom};
+  assign top_byte = in_range ? top[8*channel +: 8] : 8'd0;
+  assign middle_byte = in_range ? middle[8*channel +: 8] : 8'd0;
+  assign bottom_byte = in_range ? bottom[8*channel +: 8] : 8'd0;
+  assign top_value = {2'b00, top_byte};
+  assign middle_value = {2'b00, middle_byte};
+  assign bottom_value = {2'b00, bottom_byte};
 
   // weighted column sums for dx = -1, 0 and +1
   wire signed [10:0] column [0:2];
@@ -47,9 +52,9 @@ module fb_tree (
       wire signed [9:0] term_middle;
       wire signed [9:0] term_bottom;
 
-      assign code_top = weight[2*j+1:2*j];
-      assign code_middle = weight[2*j+7:2*j+6];
-      assign code_bottom = weight[2*j+13:2*j+12];
+      assign code_top = weight[2*j+1:2*j] & {1'b1, ~zero[0]};
+      assign code_middle = weight[2*j+7:2*j+6] & {1'b1, ~zero[1]};
+      assign code_bottom = weight[2*j+13:2*j+12] & {1'b1, ~zero[2]};
       assign term_top = ~code_top[0] ? 10'sd0 : code_top[1] ? -top_value : top_value;
       assign term_middle = ~code_middle[0] ? 10'sd0 : code_middle[1] ? -middle_value : middle_value;
       assign term_bottom = ~code_bottom[0] ? 10'sd0 : code_bottom[1] ? -bottom_value : bottom_value;
@@ -96,22 +101,13 @@ module fb_tree (
     for (p = 0; p < 3; p = p + 1) begin : g_filter
       reg  signed [10:0] partial_0_q;
       reg  signed [11:0] partial_1_q;
-      reg         [7:0]  result_q;
       wire               gclk_state;
-      wire               gclk_result;
 
       clock_gate u_gate_state (
         .clk     (clk),
         .en      (step & (pass == p)),
         .scan_en (scan_en),
         .gclk    (gclk_state)
-      );
-
-      clock_gate u_gate_result (
-        .clk     (clk),
-        .en      (result_step & (result_pass == p)),
-        .scan_en (scan_en),
-        .gclk    (gclk_result)
       );
 
       always @(posedge gclk_state or negedge rst_n) begin
@@ -124,18 +120,11 @@ module fb_tree (
         end
       end
 
-      always @(posedge gclk_result or negedge rst_n) begin
-        if (!rst_n) begin
-          result_q <= 0;
-        end else begin
-          result_q <= saturated;
-        end
-      end
-
       assign partial_0[p] = partial_0_q;
       assign partial_1[p] = partial_1_q;
-      assign results[8*p+7:8*p] = result_q;
     end
   endgenerate
+
+  assign result = saturated;
 
 endmodule

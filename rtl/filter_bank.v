@@ -38,7 +38,6 @@ module filter_bank (
 
   // filter table
   wire [24:0] entry [0:11];
-  wire [95:0] selected;
 
   generate
     for (f = 0; f < 12; f = f + 1) begin : g_table
@@ -61,7 +60,6 @@ module filter_bank (
       end
 
       assign entry[f] = entry_q;
-      assign selected[8*f+7:8*f] = (entry_q[3:0] > 4'd9) ? 8'd0 : cu_data[8*entry_q[3:0] +: 8];
     end
   endgenerate
 
@@ -93,21 +91,25 @@ module filter_bank (
   reg  [2:0] phase;
   reg  [6:0] job_col;
   reg        job_slot;
-  reg [95:0] job_bytes;
-  reg  [3:0] credits;
+  reg [79:0] job_cell;
   wire       free;
   wire       last_phase;
-  wire       pop;
+  wire       closing;
 
   assign last_phase = (job == JOB_NORMAL) ? (phase == 3'd4) : ((job == JOB_EXTRA) | (job == JOB_FLUSH)) ? (phase == 3'd2) : (job == JOB_FIRST) ? (phase == 3'd1) : 1'b1;
   assign free = ~busy | last_phase;
 
-  // Choice of the next job. A job that produces a result takes a credit when it starts, because the
-  // result arrives ten cycles later and must find room in the output queue.
+  // Choice of the next job. A result lands in the output lanes seven to nine cycles after its job
+  // starts, so a job that opens a new group of eight columns, or sends a token, starts only while at
+  // most one group or token is queued for the output.
   wire is_cell;
   wire is_start;
   wire is_end;
-  wire credit_ok;
+  wire room;
+  wire room_flush;
+  wire room_extra;
+  wire room_extra_flush;
+  wire room_normal;
   wire first_ok;
   wire take_flush;
   wire take_first;
@@ -128,21 +130,24 @@ module filter_bank (
   assign is_cell = cu_valid & (cu_kind == KIND_CELL);
   assign is_start = cu_valid & (cu_kind == KIND_START);
   assign is_end = cu_valid & (cu_kind == KIND_END);
-  assign credit_ok = credits != 4'd0;
+  assign room_flush = room | (in_cols[2:0] != 3'd1);
+  assign room_extra = room | (extra_col[2:0] != 3'd1) | (extra_col == 7'd0);
+  assign room_extra_flush = room | (extra_cols[2:0] != 3'd1);
+  assign room_normal = room | (cu_col[2:0] != 3'd1) | (cu_col == 7'd0);
   assign first_ok = ~extra | (cu_col < extra_col);
 
-  assign take_flush = free & flush_pending & credit_ok;
+  assign take_flush = free & flush_pending & room_flush;
   assign take_first = free & ~flush_pending & is_cell & (cu_row == 7'd0) & first_ok;
-  assign take_extra = free & ~flush_pending & ~take_first & extra & (extra_col != extra_cols) & (credit_ok | (extra_col == 7'd0));
-  assign take_extra_flush = free & ~flush_pending & ~take_first & extra & (extra_col == extra_cols) & ~extra_flushed & credit_ok;
-  assign take_extra_end = free & ~flush_pending & ~take_first & extra & extra_flushed & ~extra_ended & credit_ok;
-  assign take_extra_start = free & ~flush_pending & ~take_first & extra & extra_ended & start_pending & credit_ok;
-  assign extra_close = free & ~flush_pending & ~take_first & extra & extra_ended & (~start_pending | credit_ok);
-  assign take_normal = free & ~flush_pending & ~extra & is_cell & (cu_row != 7'd0) & (credit_ok | (cu_col == 7'd0));
+  assign take_extra = free & ~flush_pending & ~take_first & extra & (extra_col != extra_cols) & room_extra;
+  assign take_extra_flush = free & ~flush_pending & ~take_first & extra & (extra_col == extra_cols) & ~extra_flushed & room_extra_flush;
+  assign take_extra_end = free & ~flush_pending & ~take_first & extra & extra_flushed & ~extra_ended & room;
+  assign take_extra_start = free & ~flush_pending & ~take_first & extra & extra_ended & start_pending & room;
+  assign extra_close = free & ~flush_pending & ~take_first & extra & extra_ended & (~start_pending | room);
+  assign take_normal = free & ~flush_pending & ~extra & is_cell & (cu_row != 7'd0) & room_normal;
   assign hold_start = is_start & extra & ~start_pending;
-  assign take_start = free & ~flush_pending & ~extra & is_start & credit_ok;
+  assign take_start = free & ~flush_pending & ~extra & is_start & room;
   assign open_extra = free & ~flush_pending & ~extra & is_end & (rows_done == in_rows);
-  assign take_end = free & ~flush_pending & ~extra & is_end & (rows_done != in_rows) & credit_ok;
+  assign take_end = free & ~flush_pending & ~extra & is_end & (rows_done != in_rows) & room;
 
   assign cu_ready = take_first | take_normal | take_start | hold_start | open_extra | take_end;
 
@@ -154,15 +159,12 @@ module filter_bank (
     if (!rst_n) begin
       busy <= 1'b0;
       phase <= 3'd0;
-      credits <= 4'd8;
       flush_pending <= 1'b0;
       extra <= 1'b0;
       start_pending <= 1'b0;
       rows_done <= 7'd0;
       filtered <= 7'd0;
     end else begin
-      credits <= credits - {3'b000, start_job & next_output} + {3'b000, pop};
-
       if (start_job) begin
         busy <= 1'b1;
         phase <= 3'd0;
@@ -298,16 +300,17 @@ module filter_bank (
       job <= 0;
       job_col <= 0;
       job_slot <= 0;
-      job_bytes <= 0;
+      job_cell <= 0;
     end else begin
       job <= next_job;
       job_col <= take_extra ? extra_col : cu_col;
       job_slot <= take_extra ? extra_slot : cu_row[0];
-      job_bytes <= selected;
+      job_cell <= cu_data;
     end
   end
 
-  // row_ram holds two ring rows of twelve bytes in three words per column
+  // Three words a column hold the ten channels of two ring rows, the low eight channels of a row in
+  // the word of its slot and the last two of both in word 2. The older row is read first.
   wire [8:0]  column_base;
   wire        ram_en;
   wire        ram_we;
@@ -316,16 +319,16 @@ module filter_bank (
   wire [63:0] ram_rdata;
   reg  [63:0] read_0;
   reg  [63:0] read_1;
-  reg  [63:0] read_2;
+  reg  [31:0] read_2;
   reg  [2:0]  capture;
   wire [1:0]  word_sel;
 
   assign column_base = {job_col, 1'b0} + {2'b00, job_col};
   assign ram_en = busy & (((job == JOB_NORMAL) | (job == JOB_EXTRA)) | (job == JOB_FIRST));
   assign ram_we = (job == JOB_FIRST) | ((job == JOB_NORMAL) & (phase >= 3'd3));
-  assign word_sel = (job == JOB_FIRST) ? (phase[0] ? 2'd2 : 2'd0) : (phase == 3'd3) ? {1'b0, job_slot} : (phase == 3'd4) ? 2'd2 : phase[1:0];
+  assign word_sel = (job == JOB_FIRST) ? (phase[0] ? 2'd2 : 2'd0) : (phase == 3'd1) ? {1'b0, ~job_slot} : (phase[2] | (phase == 3'd2)) ? 2'd2 : {1'b0, job_slot};
   assign ram_addr = column_base + {7'd0, word_sel};
-  assign ram_wdata = (job == JOB_FIRST) ? (phase[0] ? {32'd0, job_bytes[95:64]} : job_bytes[63:0]) : (phase == 3'd3) ? job_bytes[63:0] : job_slot ? {job_bytes[95:64], read_2[31:0]} : {read_2[63:32], job_bytes[95:64]};
+  assign ram_wdata = (job == JOB_FIRST) ? (phase[0] ? {48'd0, job_cell[79:64]} : job_cell[63:0]) : (phase == 3'd3) ? job_cell[63:0] : job_slot ? {32'd0, job_cell[79:64], read_2[15:0]} : {32'd0, read_2[31:16], job_cell[79:64]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -391,15 +394,15 @@ module filter_bank (
     if (!rst_n) begin
       read_2 <= 0;
     end else begin
-      read_2 <= ram_rdata;
+      read_2 <= ram_rdata[31:0];
     end
   end
 
-  // job tags, window five cycles after the start and output ten
-  localparam TAG_BITS = 28;
+  // job tags, window five cycles after the start and results seven to nine
+  localparam TAG_BITS = 11;
 
   wire [TAG_BITS-1:0] tag_in;
-  reg  [TAG_BITS-1:0] tag [1:10];
+  reg  [TAG_BITS-1:0] tag [1:9];
   wire                tag_arith;
   wire                tag_first;
   wire                tag_slot;
@@ -413,10 +416,9 @@ module filter_bank (
   wire [6:0]          tag_row;
   wire [18:0]         tag_token;
   wire [18:0]         tag_info;
+  wire [2:0]          tag_lane;
   wire [6:0]          arith_col;
-  wire [1:0]          out_kind;
   wire [6:0]          out_row;
-  wire [6:0]          out_col;
   wire                normal_row_one;
 
   assign normal_row_one = take_normal & (cu_row == 7'd1);
@@ -435,43 +437,41 @@ module filter_bank (
   assign tag_row = out_row;
   assign tag_token = take_extra_start ? start_token : take_start ? cu_data[18:0] : take_extra_end ? {4'd0, extra_count, 7'd0, extra_cut} : {4'd0, filtered, 7'd0, cu_data[0]};
   assign tag_info = (tag_kind == KIND_CELL) ? {4'd0, tag_row, tag_last, tag_out_col} : tag_token;
-  assign tag_in = {tag_info, tag_kind, tag_output, tag_all_zero, tag_bottom_zero, tag_top_zero, tag_slot, tag_first, tag_arith & start_job};
+  assign closing = tag_output & ((tag_kind != KIND_CELL) | tag_last | (tag_out_col[2:0] == 3'd7));
+  assign tag_lane = tag_out_col[2:0];
+  assign tag_in = {closing, tag_lane, tag_output, tag_all_zero, tag_bottom_zero, tag_top_zero, tag_slot, tag_first, tag_arith & start_job};
 
   integer s;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (s = 1; s <= 10; s = s + 1) begin
+      for (s = 1; s <= 9; s = s + 1) begin
         tag[s] <= {TAG_BITS{1'b0}};
       end
     end else begin
       tag[1] <= start_job ? tag_in : {TAG_BITS{1'b0}};
-      for (s = 2; s <= 10; s = s + 1) begin
+      for (s = 2; s <= 9; s = s + 1) begin
         tag[s] <= tag[s-1];
       end
     end
   end
 
-  // the window column is held while four trees serve three filters each
+  // The window column is held while four trees serve three filters each. A row outside the grid
+  // is not cleared here but marked, and the trees drop its terms.
   wire        arith_slot;
-  wire [95:0] row_top;
-  wire [95:0] row_middle;
-  wire [95:0] row_bottom;
-  reg  [95:0] window_top;
-  reg  [95:0] window_middle;
-  reg  [95:0] window_bottom;
+  reg  [79:0] window_top;
+  reg  [79:0] window_middle;
+  reg  [79:0] window_bottom;
+  reg  [2:0]  window_zero;
   wire        gclk_window;
   wire        tree_step;
   wire [1:0]  tree_pass;
   wire        tree_first;
-  wire        result_step;
   wire [1:0]  result_pass;
-  wire [95:0] results;
+  wire [TAG_BITS-1:0] result_tag;
+  wire [31:0] results;
 
   assign arith_slot = tag[5][2];
-  assign row_top = (tag[5][3] | tag[5][5]) ? 96'd0 : arith_slot ? {read_2[63:32], read_1} : {read_2[31:0], read_0};
-  assign row_middle = tag[5][5] ? 96'd0 : arith_slot ? {read_2[31:0], read_0} : {read_2[63:32], read_1};
-  assign row_bottom = (tag[5][4] | tag[5][5]) ? 96'd0 : job_bytes;
 
   clock_gate u_gate_window (
     .clk     (clk),
@@ -485,32 +485,32 @@ module filter_bank (
       window_top <= 0;
       window_middle <= 0;
       window_bottom <= 0;
+      window_zero <= 0;
     end else begin
-      window_top <= row_top;
-      window_middle <= row_middle;
-      window_bottom <= row_bottom;
+      window_top <= {arith_slot ? read_2[31:16] : read_2[15:0], read_0};
+      window_middle <= {arith_slot ? read_2[15:0] : read_2[31:16], read_1};
+      window_bottom <= job_cell;
+      window_zero <= {tag[5][4] | tag[5][5], tag[5][5], tag[5][3] | tag[5][5]};
     end
   end
 
   assign tree_step = tag[6][0] | tag[7][0] | tag[8][0];
   assign tree_pass = tag[6][0] ? 2'd0 : tag[7][0] ? 2'd1 : 2'd2;
   assign tree_first = tag[6][0] ? tag[6][1] : tag[7][0] ? tag[7][1] : tag[8][1];
-  assign result_step = tag[7][0] | tag[8][0] | tag[9][0];
   assign result_pass = tag[7][0] ? 2'd0 : tag[8][0] ? 2'd1 : 2'd2;
+  assign result_tag = tag[7][0] ? tag[7] : tag[8][0] ? tag[8] : tag[9];
 
   generate
     for (f = 0; f < 4; f = f + 1) begin : g_tree
-      wire [71:0] window;
+      wire [11:0] channels;
       wire [53:0] weights;
       wire [8:0]  shifts;
-      wire [23:0] tree_results;
       genvar p;
 
       for (p = 0; p < 3; p = p + 1) begin : g_pass
-        assign window[24*p+23:24*p] = {window_bottom[32*p+8*f+7:32*p+8*f], window_middle[32*p+8*f+7:32*p+8*f], window_top[32*p+8*f+7:32*p+8*f]};
+        assign channels[4*p+3:4*p] = entry[4*p+f][3:0];
         assign weights[18*p+17:18*p] = entry[4*p+f][21:4];
         assign shifts[3*p+2:3*p] = entry[4*p+f][24:22];
-        assign results[32*p+8*f+7:32*p+8*f] = tree_results[8*p+7:8*p];
       end
 
       fb_tree u_tree (
@@ -520,31 +520,33 @@ module filter_bank (
         .step        (tree_step),
         .pass        (tree_pass),
         .first       (tree_first),
-        .result_step (result_step),
         .result_pass (result_pass),
-        .window      (window),
+        .top         (window_top),
+        .middle      (window_middle),
+        .bottom      (window_bottom),
+        .zero        (window_zero),
+        .channels    (channels),
         .weights     (weights),
         .shifts      (shifts),
-        .results     (tree_results)
+        .result      (results[8*f+7:8*f])
       );
     end
   endgenerate
 
   // output words
-  assign out_kind = tag[10][8:7];
-  assign out_col = tag[10][15:9];
-
   fb_output u_output (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (tag[10][6]),
-    .push_kind  (out_kind),
-    .push_bytes ((out_kind == KIND_CELL) ? results : {77'd0, tag[10][27:9]}),
-    .push_col   (out_col),
-    .push_last  (tag[10][16]),
-    .push_row   (tag[10][23:17]),
-    .pop        (pop),
+    .land       ((tag[7][0] | tag[8][0] | tag[9][0]) & result_tag[6]),
+    .land_pass  (result_pass),
+    .land_lane  (result_tag[9:7]),
+    .land_bytes (results),
+    .push       (closing),
+    .push_kind  (tag_kind),
+    .push_info  (tag_info),
+    .close      (tag[9][10]),
+    .room       (room),
     .fb_valid   (fb_valid),
     .fb_ready   (fb_ready),
     .fb_kind    (fb_kind),
