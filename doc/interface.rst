@@ -44,9 +44,9 @@ rst_pix_n low                 The pixel side of the FIFO is reset and the FIFO i
 both low                      As rst_core_n alone. No pixel-reset record is sent.
 ============================  =====================================================================
 
-pix_ready rises on the fifth clk_pix edge after rst_pix_n rises, or later if the core is still in reset, and the first word can be transferred on that edge. A pixel reset that starts less than 100 ns after a core reset ends, or while the core has not yet seen the end of an earlier pixel reset, gives no pixel-reset record of its own. det_ready is ignored while the core is in reset.
+pix_ready is high after the fifth clk_pix edge that follows the rise of rst_pix_n, or later if the core is still in reset, so the first word can be transferred on the sixth edge. A pixel reset that starts less than 100 ns after a core reset ends, or while the core has not yet seen the end of an earlier pixel reset, gives no pixel-reset record of its own. det_ready is ignored while the core is in reset.
 
-A word has arrived at the core when the core has read it from the pixel FIFO. The counts of a level and of a configuration packet, and every error rule below, count arrived words only. Words that a pixel reset discards from the FIFO have not arrived. To predict the records exactly, a user pauses the stream for at least 2 us before a pixel reset, so that the FIFO has drained. The FIFO can only fail to drain while the core holds the stream back (a full feature store, a full detection queue or a configuration packet waiting for levels to close).
+A word has arrived at the core when the core has read it from the pixel FIFO. A configuration header that the core holds while earlier levels close has arrived, so a pixel reset during that wait cuts its packet. The counts of a level and of a configuration packet, and every error rule below, count arrived words only. Words that a pixel reset discards from the FIFO have not arrived. To predict the records exactly, a user pauses the stream for at least 2 us before a pixel reset, so that the FIFO has drained. The FIFO can only fail to drain while the core holds the stream back (a full feature store, a full detection queue or a configuration packet waiting for levels to close).
 
 Pixel stream
 ------------
@@ -146,7 +146,7 @@ Bits      Field
 Kind  Record            Fields other than kind
 ====  ================  ============================================================
 0     detection         level, x, y and score of a window that passed every tree
-1     end of level      level. Bits 39:27 hold the level's detection count and bits 26:0 the tree engine's busy-cycle count.
+1     end of level      level. Bits 39:27 hold the level's detection count and bits 26:0 the tree engine's busy-cycle count (zero in the level-error record of an unconfigured level or a bad header).
 2     level error       as end of level
 3     configuration     all zero
       error
