@@ -19,12 +19,12 @@ Findings of the plan review
      - With one bank-read cycle a level, lanes split after the root, and 8 lanes at 8 level-4 nodes need 8 words from 6 banks. Any extra cycle pushes a score past 20 cycles.
      - high
      - Child requests computed ahead, so the select stage only picks. Two read cycles a level with a scheduler at each bank, per-lane byte capture, and a replay of an unserved lane on the slot's next pass.
-     - Schedule model on the reference frames (runs/schedule_model.rst). Bench run conflicts (2, 3 and 8 words in one bank at levels 2 to 4). FIGURE tree_cycles of the workload run.
+     - Schedule model on the reference frames (runs/schedule_model.rst). Bench run conflicts (2, 3 and, at LANES = 6, 6 words in one bank at levels 2 to 4). FIGURE tree_cycles of the workload run.
    * - 2
      - At a window row's end the longest groups run alone, and a 104x64 level has only three groups. A 17-row ring admits at most two window rows.
      - high
      - A group takes idle slots with its following trees, run speculatively and retired in tree order.
-     - Bench run pyramid (480x288, 104x64 and 32x64 levels back to back). Fill reported by the schedule model.
+     - Bench runs pyramid (104x64, 32x64 and 104x64 levels back to back) and workload. Fill reported by the schedule model.
    * - 3
      - A pixel reset after pixel row 99 of a 288-row level leaves rows covered only by window rows that never start, so the next level waits for ever for a ring slot.
      - high
@@ -39,7 +39,7 @@ Findings of the plan review
      - An 8-per-octave pyramid from 480x288 gives 404x242 and 339x204, which a header in cells cannot state.
      - medium
      - Header in pixels, 9 bits each. Partial cells are dropped.
-     - Bench run pyramid (480x288 then 404x242, detections and end-of-level records checked).
+     - Bench run workload (480x288 then 404x242, detections and end-of-level records checked).
    * - 6
      - 8 scales an octave from 288 down to 64 rows is 18 levels, so a 4-bit level number aliases.
      - medium
@@ -49,7 +49,7 @@ Findings of the plan review
      - A stray pixel after a complete level closes it with an error if it comes soon, but not after 20 us.
      - medium
      - A level whose count is met completes. A word outside a level or packet gives a stray-word record. A cut level scores exactly the complete windows.
-     - Bench run malformed (short, long and stray sequences with gaps of 0, 1 and 30 us and det_ready stalls).
+     - Bench runs malformed and reset_sweep (short, long and stray sequences with gaps of 0, 1 and 30 us and det_ready stalls).
    * - 8
      - A tree packet cut by a pixel reset leaves tree 11 half new. A filter packet at start 10, count 4 writes entries 12 and 13.
      - medium
@@ -74,7 +74,7 @@ Findings of the plan review
      - At 10 lanes a group at column 10 with dx 5 needs columns 15 to 24, words 1 to 3, and words 1 and 3 shared a bank.
      - medium
      - Any three consecutive words of a channel row lie in three different banks.
-     - Schedule model conflict counts at the chosen lane count. Bench run conflicts (a group whose lanes span three words).
+     - Schedule model conflict counts at the chosen lane count. Bench run conflicts (the two halves of a group read one channel at dx 0 and dx 7, so the group spans three word columns).
    * - 13
      - Level 4 needs 152 bits of nodes and the leaf stage over 200 bits, so rows must stay resident.
      - medium
@@ -107,17 +107,17 @@ Cases of the second reading
      - A filter packet cut by a pixel reset after six entries, or a tree packet cut by a level header, leaves a mixed classifier in use with no error.
      - high
      - Any packet that ends before its word count is cut. It gives a configuration-error record and leaves the block unconfigured until filters, trees and tree count are all loaded again by full packets.
-     - Bench run malformed (cut filter and tree packets, then a level closed with a level error).
+     - Bench runs malformed and reset_sweep (each target cut from the configured state, then a level closed with a level error).
    * - A2
      - With the FIFO empty and both pointers at 5, a pixel reset clears the write pointer, and the read side sees it one cycle before the crossed reset, so it reads a stale word.
      - high
      - The crossed reset asserts synchronously in clk_core and blocks reads. The pointer synchronizers have four stages, two more than the crossed reset.
-     - Bench run resets (pixel reset swept over the phases of a pointer crossing).
+     - Bench run reset_sweep (pixel reset 0.1 to 0.5 ns before a clk_core edge, with the pointers at 1 to 16).
    * - A3
      - A pixel reset while the parser is stalled discards accepted words, so a complete level ends in error and the next level gets no record.
      - medium
      - Words unread at a pixel reset are lost, and a level counts arrived words. One pixel-reset record is sent for every pixel reset.
-     - Bench run resets (pixel reset with no level open, and mid-level).
+     - Bench run resets (pixel reset with no level open and words held back by a full queue, and mid-level).
    * - A4
      - A 480x288 level cut after 68 pixel rows lacks the row below cell row 16, so a model written from a looser rule scores 113 windows that the hardware cannot score.
      - medium
