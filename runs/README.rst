@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives the stage reached and the main figures, at the slow corner for setup and at the stage's own parasitics. A dash means that the figure did not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core (ns)
+     - TNS clk_core (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - synth_first (LANES = 8)
+     - first full RTL, before 512b633
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.32
+   * - place_first (LANES = 8)
+     - first full RTL, before 512b633
+     - detailed placement, ideal clocks, no repair
+     - -8.24
+     - -8795
+     - -0.533
+     - -
+     - -
+     - 1.77
+
+Records: synth_first.rst, place_first.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).
