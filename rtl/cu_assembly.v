@@ -72,6 +72,18 @@ module cu_assembly (
   assign grid_rows = {rows, 2'b00};
   assign cell_word_last = cols[6:1] - {5'd0, ~cols[0]};
 
+  // Level start and end wait here, not in the pixel pipeline, so that the pixels of the next level
+  // fill the word entries while the last words of a level finish downstream. A marker is taken only
+  // with both entries empty, so it goes out before any word.
+  reg        start_pending;
+  reg        end_pending;
+  reg        end_first;
+  reg        end_cut;
+  reg  [4:0] level;
+  wire       marker_valid;
+  wire       send_end;
+  wire       marker_send;
+
   // word entries
   reg  [1:0]  state [0:1];
   wire [63:0] lum [0:1];
@@ -94,8 +106,10 @@ module cu_assembly (
   wire word_done;
   wire row_done;
   wire all_empty;
-  wire marker_op;
+  wire marker_room;
+  wire marker_in;
   wire start_take;
+  wire end_take;
   wire flush;
 
   assign is_pixel = in_kind == KIND_PIXEL;
@@ -106,8 +120,10 @@ module cu_assembly (
   assign pixel_store = pixel_take & ~drop_row;
   assign word_done = (pos_x[2:0] == 3'd7) | (pos_x == width_last);
   assign row_done = pos_x == width_last;
-  assign marker_op = in_valid & is_marker & all_empty;
-  assign start_take = marker_op & op_ready & (in_kind == KIND_START);
+  assign marker_room = (in_kind == KIND_START) ? ~start_pending : ~end_pending;
+  assign marker_in = in_valid & is_marker & all_empty & marker_room;
+  assign start_take = marker_in & (in_kind == KIND_START);
+  assign end_take = marker_in & (in_kind == KIND_END);
 
   // head word and its wait conditions
   wire [8:0] head_y;
@@ -121,7 +137,9 @@ module cu_assembly (
   wire       wait_next;
   wire       wait_row;
   wire       head_go;
+  wire       head_skip;
   wire       head_take;
+  wire       head_drop;
 
   assign head_y = row_of[head];
   assign head_w = word_of[head];
@@ -136,12 +154,56 @@ module cu_assembly (
   assign wait_next = head_double & ~head_last & other_empty;
   assign wait_row = head_finish & (head_w == cell_word_last) & ~head_last & ~other_complete;
   assign head_go = head_complete & ~wait_next & ~wait_row;
-  assign head_take = head_go & op_ready & ~marker_op;
+  assign head_take = head_go & ~head_skip & op_ready & ~marker_valid;
+  assign head_drop = head_go & head_skip;
 
   // a level end drops words that can never start
   assign flush = in_valid & (in_kind == KIND_END) & ~all_empty & ~head_go;
 
-  assign in_ready = is_pixel ? (drop_row | (state[tail] != COMPLETE)) : (all_empty & op_ready);
+  assign in_ready = is_pixel ? (drop_row | (state[tail] != COMPLETE)) : (all_empty & marker_room);
+
+  // pending markers
+  assign marker_valid = start_pending | end_pending;
+  assign send_end = end_pending & (end_first | ~start_pending);
+  assign marker_send = marker_valid & op_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      end_pending <= 1'b0;
+      end_first <= 1'b0;
+    end else begin
+      if (start_take) begin
+        start_pending <= 1'b1;
+        end_first <= end_pending;
+      end else if (marker_send & ~send_end) begin
+        start_pending <= 1'b0;
+      end
+      if (end_take) begin
+        end_pending <= 1'b1;
+        end_first <= ~start_pending;
+      end else if (marker_send & send_end) begin
+        end_pending <= 1'b0;
+      end
+    end
+  end
+
+  wire gclk_end;
+
+  clock_gate u_gate_end (
+    .clk     (clk),
+    .en      (end_take),
+    .scan_en (scan_en),
+    .gclk    (gclk_end)
+  );
+
+  always @(posedge gclk_end or negedge rst_n) begin
+    if (!rst_n) begin
+      end_cut <= 0;
+    end else begin
+      end_cut <= in_cut;
+    end
+  end
 
   // entry state
 
@@ -157,7 +219,7 @@ module cu_assembly (
       head <= 1'b0;
       tail <= 1'b0;
     end else begin
-      if (head_take) begin
+      if (head_take | head_drop) begin
         state[head] <= EMPTY;
         head <= ~head;
       end
@@ -215,6 +277,7 @@ module cu_assembly (
       rows <= 0;
       word_last <= 0;
       double_row <= 0;
+      level <= 0;
     end else begin
       width_last <= width_minus;
       height_last <= in_start[8:0] - 9'd1;
@@ -222,6 +285,7 @@ module cu_assembly (
       rows <= in_start[8:2];
       word_last <= width_minus[8:3];
       double_row <= in_start[1:0] == 2'd0;
+      level <= in_start[22:18];
     end
   end
 
@@ -338,9 +402,14 @@ module cu_assembly (
   assign first_col = {head_w, 1'b0};
   assign cells = (cols > first_col + 7'd1) ? 2'd2 : (cols > first_col) ? 2'd1 : 2'd0;
 
-  assign op_valid = marker_op | head_go;
-  assign op_kind = marker_op ? in_kind : KIND_PIXEL;
-  assign op_payload = (in_kind == KIND_START) ? {in_start[22:18], in_start[17:11], in_start[8:2]} : {18'd0, in_cut};
+  // In the last row that a level processes, the last word holds no cell when the width is 1 to 3
+  // modulo 8 and writes no luminance. It is dropped here, so the level end need not wait for the
+  // window to take it.
+  assign head_skip = (cells == 2'd0) & ~op_wr_c & ~op_rd_a;
+
+  assign op_valid = marker_valid | (head_go & ~head_skip);
+  assign op_kind = ~marker_valid ? KIND_PIXEL : send_end ? KIND_END : KIND_START;
+  assign op_payload = send_end ? {18'd0, end_cut} : {level, cols, rows};
   assign op_lum = lum[head];
   assign op_lsum = {sums[2*head+1][9:0], sums[2*head][9:0]};
   assign op_usum = {sums[2*head+1][19:10], sums[2*head][19:10]};
