@@ -8,14 +8,14 @@ Layout picture: not yet committed (no routed database exists yet).
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and passes nine of the ten bench runs against the reference model. The flow reaches detailed placement. Clock tree, routing, GDS and a complete sign-off run have not been made yet.
+The design is not signed off. The RTL is complete at full size and passes all ten bench runs against the reference model. The flow reaches detailed placement. Clock tree, routing, GDS and a complete sign-off run have not been made yet.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
-| about 32,000 cells, LANES 6 to 10 | about 64,000 logic cells at LANES = 6 (tree engine about 3,800 a lane against 1,200 planned) | runs/synth_first.rst, commit 512b633 | open: twice the plan |
+| about 32,000 cells, LANES 6 to 10 | 60,481 logic cells at LANES = 6, buffers and ties aside (tree engine about 3,800 a lane against 1,200 planned); signoff size passes | make synth at commit bb55900; runs/synth_first.rst | open: about twice the plan |
 | tree engine at most 5.0 cycles per tree (bench_tree_cycles) | 4.68 at LANES = 6 (schedule model 4.64) | signoff bench run, commit 9f5f73a; runs/schedule_model.rst | met on the RTL |
-| one pixel per clk_pix at every width | bench run pixel_rate fails after a level 36 or 108 pixels wide | tb/pending, commit 9f5f73a | open |
-| bench against the model | 9 of 10 runs pass | signoff bench, commit 9f5f73a | open (pixel_rate) |
+| one pixel per clk_pix at every width | pixel_rate passes; FIFO count at most 9 of 16 | bench at commit bb55900 | met in simulation |
+| bench against the model | 10 of 10 runs pass; coverage passes; mutants 2 of 2 with 5 survivors | signoff --only lock,design,bench,mutants,coverage at commit bb55900 | met; survivors being answered |
 | setup at the slow corner, clk_core 8.695 ns | placed WNS -8.24 ns before repair (tree engine bank scheduler) | runs/place_first.rst, commit 512b633 | open |
 | setup at the slow corner, clk_pix 13.468 ns | placed WNS +4.23 ns | runs/place_first.rst | met at placement |
 | outline width 1.5 x height, 56% utilization | 3033 x 2022 um die, 51.5% after floorplan, 54.2% after detailed placement | runs/place_first.rst | estimate, fixed at RTL freeze |
