@@ -39,7 +39,7 @@ A reset must be held low for at least 8 periods of clk_pix (108 ns), with both c
 ============================  =====================================================================
 Event                         Outcome
 ============================  =====================================================================
-rst_core_n low                Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid is low from the first clk_core edge of the reset, and pix_ready is low from the second or third clk_pix edge of the reset until the core has left reset. No record is sent for the reset.
+rst_core_n low                Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid is low from the first clk_core edge of the reset, and pix_ready is low from the second or third clk_pix edge of the reset until the core has left reset. The core leaves reset at the second clk_core edge after rst_core_n rises, and pix_ready is high after the third clk_pix edge that follows. No record is sent for the reset.
 rst_pix_n low                 The pixel side of the FIFO is reset and the FIFO is emptied. pix_ready is low. Words in the FIFO that the core had not read are lost. The core stays configured. It closes the open level as a cut level, ends an open configuration packet as a cut packet, and then sends one pixel-reset record.
 both low                      As rst_core_n alone. No pixel-reset record is sent.
 ============================  =====================================================================

@@ -92,6 +92,7 @@ module harmonium_tb;
     logic        det_ready_sampled;
     logic [47:0] det_data_sampled;
     real         last_pix_edge;
+    real         last_core_edge;
 
     // bench state
     int unsigned random_state;
@@ -135,6 +136,11 @@ module harmonium_tb;
     int  cycles_since_reset;
     logic [26:0] busy_floor;
     bit  core_reset_since_edge;
+    real core_rise_time;
+    int  core_edges_after_rise;
+    real core_left_time;
+    bit  core_left_known;
+    int  pix_edges_after_core_left;
     bit  det_pending;
     logic [47:0] det_pending_data;
 
@@ -344,6 +350,7 @@ module harmonium_tb;
             det_valid_sampled = det_valid;
             det_ready_sampled = det_ready;
             det_data_sampled = det_data;
+            last_core_edge = $realtime;
             clk_core = 1'b1;
             #(high_time);
             clk_core = 1'b0;
@@ -379,6 +386,28 @@ module harmonium_tb;
             end
             if (pix_ready_sampled && pix_edges_after_core_release == 1) begin
                 fail("pix_ready high at the first clk_pix edge after the core reset");
+            end
+
+            // The core leaves reset at the second clk_core edge after rst_core_n rises. pix_ready then follows
+            // the crossed core reset (two clk_pix edges) and the write side (one more), so a word transfers at
+            // the fourth clk_pix edge after that clk_core edge. An edge that coincides with it is not judged.
+            if (core_left_known && rst_core_n && rst_pix_n) begin
+                if ($realtime - core_left_time < 0.001) begin
+                    core_left_known = 1'b0;
+                end else begin
+                    pix_edges_after_core_left++;
+                    if (pix_edges_after_pix_release >= pix_edges_after_core_left + 8) begin
+                        if (pix_ready_sampled && pix_edges_after_core_left <= 3) begin
+                            fail($sformatf("pix_ready high at clk_pix edge %0d after the core left reset", pix_edges_after_core_left));
+                        end
+                        if (!pix_ready_sampled && pix_edges_after_core_left == 4) begin
+                            fail("pix_ready still low at the fourth clk_pix edge after the core left reset");
+                        end
+                    end
+                    if (pix_edges_after_core_left >= 4) begin
+                        core_left_known = 1'b0;
+                    end
+                end
             end
 
             // with the core long out of reset, pix_ready rises on the fifth edge after a pixel reset
@@ -422,6 +451,25 @@ module harmonium_tb;
                 end
             end
             core_reset_since_edge = 1'b0;
+        end
+    end
+
+    // clk_core edges after the rise of rst_core_n, where an edge at the rise itself leaves the release unknown
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            core_edges_after_rise = 0;
+            core_left_known = 1'b0;
+        end else if (core_edges_after_rise < 2) begin
+            if ($realtime - core_rise_time < 0.001) begin
+                core_edges_after_rise = 3;
+            end else begin
+                core_edges_after_rise++;
+                if (core_edges_after_rise == 2) begin
+                    core_left_time = $realtime;
+                    core_left_known = $realtime - last_pix_edge >= 0.001;
+                    pix_edges_after_core_left = 0;
+                end
+            end
         end
     end
 
@@ -524,6 +572,10 @@ module harmonium_tb;
             rst_pix_n = 1'b0;
         end
         #(reset_argument[23:16] * PIX_PERIOD);
+        core_rise_time = $realtime;
+        if ($realtime - last_core_edge < 0.001) begin
+            core_edges_after_rise = 3;
+        end
         rst_core_n = 1'b1;
         rst_pix_n = 1'b1;
         progress++;
@@ -633,6 +685,12 @@ module harmonium_tb;
         cycles_since_reset = 0;
         busy_floor = 27'd0;
         core_reset_since_edge = 1'b1;
+        core_rise_time = 0.0;
+        last_core_edge = -1.0;
+        core_edges_after_rise = 0;
+        core_left_time = 0.0;
+        core_left_known = 1'b0;
+        pix_edges_after_core_left = 0;
         det_pending = 1'b0;
         det_pending_data = 48'h0;
         pixel_state = 32'h1;
@@ -682,6 +740,7 @@ module harmonium_tb;
         repeat (12) @(posedge clk_pix);
         #(DRIVE_DELAY);
         rst_pix_n = 1'b1;
+        core_rise_time = $realtime;
         rst_core_n = 1'b1;
         checking = 1'b1;
 

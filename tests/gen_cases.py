@@ -389,6 +389,26 @@ def random_trees(rng, count, node_spread=40, leaf_spread=200):
     return trees
 
 
+def quantizer(channel, dy, dx, step, offset=0, span=64):
+    """A tree that reads one feature at every node and bins it by binary search, so that its leaf rises with the value."""
+    nodes = []
+    for node in range(15):
+        depth = (node + 1).bit_length() - 1
+        position = node - (2 ** depth - 1)
+        nodes.append((channel, dy, dx, (2 * position + 1) * span // 2 ** (depth + 1) + offset))
+    return hm.Tree(nodes, [step * k for k in range(16)], NO_CASCADE)
+
+
+def row_zero_classifier():
+    """Identity filters on O4 and O5 read in filtered row 0 at every dx by staggered quantizers, so that a
+    changed value of channel 8 or 9 in cell row 0 changes the score of every window that covers it."""
+    centre = (0, 0, 0, 0, 1, 0, 0, 0, 0)
+    filters = [hm.Filter(8, centre, 0), hm.Filter(9, centre, 0)]
+    filters += [hm.Filter(base, centre, 0) for base in range(10)]
+    trees = [quantizer(t % 2, 0, (t // 2) % 8, 1 + t % 7, t // 16) for t in range(64)]
+    return hm.Classifier(filters, trees)
+
+
 def sample_image(seed, width=160, height=96):
     state = seed or 1
     values = []
@@ -493,12 +513,25 @@ def run_pixel_rate(lanes):
     s.drain()
     s.pause(2)
 
-    levels = [(32, 64), (36, 64), (108, 64), (116, 64), (480, 64), (32, 64), (36, 72), (116, 64)]
+    # wide levels of 4 modulo 8 back to back load the FIFO at the level change
+    levels = [(32, 64), (36, 64), (108, 64), (116, 64), (480, 68), (32, 64), (36, 72), (116, 64), (436, 64), (428, 64)]
     for number, (width, height) in enumerate(levels):
         s.label(f"{width}x{height} at a pixel every clk_pix")
         s.strict(True)
         s.level(number, width, height)
     s.strict(False)
+    s.drain()
+
+    # The read-back of the last filtered row of these widths ends while the first cell row of the
+    # narrow level is written into row_ram, and the classifier sees channels 8 and 9 of that row.
+    # Its 64 trees fill the feature store, so pix_ready may fall here.
+    s.label("row-0 classifier of 64 trees")
+    s.configure(row_zero_classifier())
+    s.drain()
+    s.pause(2)
+    for number, (width, height) in enumerate([(260, 64), (36, 64), (276, 64), (32, 64)], len(levels)):
+        s.label(f"{width}x{height} without gaps, read-back against the next level")
+        s.level(number, width, height)
     s.drain()
     return s
 
