@@ -1,6 +1,6 @@
 THREADS ?= 4
 RTL_DIR ?= rtl
-export THREADS RTL_DIR
+export THREADS RTL_DIR FLOW
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -177,3 +177,96 @@ clean:
 	rm -rf $(FLOW) $(CELLS) build/flow-bad
 
 FORCE:
+
+# clock tree, repair, routing and hand-off views
+RCX := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS := $(FLOW)/views
+VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS)/harmonium_$(corner).lib) $(VIEWS)/harmonium.lef \
+	$(VIEWS)/harmonium_func.sdc $(VIEWS)/harmonium_shift.sdc \
+	$(VIEWS)/harmonium.gds $(VIEWS)/harmonium.v $(VIEWS)/harmonium_pg.v $(VIEWS)/harmonium.spef
+
+.PHONY: cts repair global-route route fill final gds views picture signoff check-final-cells
+
+cts: $(FLOW)/05_cts.odb
+repair: $(FLOW)/06_repair.odb
+global-route: $(FLOW)/07_global_route.odb
+route: $(FLOW)/08_detail_route.odb
+fill: $(FLOW)/09_fill.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
+views: $(VIEW_FILES)
+picture: runs/layout.png
+
+$(STAMPS)/cts: $(FLOW)/04_detail_place.odb FORCE
+	$(call stamp,flow/cts.tcl flow/config/cts.tcl flow/config/floorplan.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/04_detail_place.odb,openroad -version)
+
+$(STAMPS)/repair: $(FLOW)/05_cts.odb FORCE
+	$(call stamp,flow/repair.tcl flow/config/repair.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/05_cts.odb,openroad -version)
+
+$(STAMPS)/global_route: $(FLOW)/06_repair.odb FORCE
+	$(call stamp,flow/global_route.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
+
+$(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
+	$(call stamp,flow/detail_route.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
+
+$(STAMPS)/fill: $(FLOW)/08_detail_route.odb FORCE
+	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_detail_route.odb,openroad -version)
+
+$(STAMPS)/final: $(FLOW)/09_fill.odb FORCE
+	$(call stamp,flow/final.tcl flow/config/route.tcl $(PHYSICAL) $(RCX) $(FLOW)/09_fill.odb,openroad -version)
+
+$(FLOW)/05_cts.odb: $(STAMPS)/cts
+$(FLOW)/07_global_route.odb: $(STAMPS)/global_route
+$(FLOW)/08_detail_route.odb: $(STAMPS)/detail_route
+$(FLOW)/09_fill.odb: $(STAMPS)/fill
+
+# Repair takes one session a mode, functional first.
+$(FLOW)/06_repair.odb: $(STAMPS)/repair
+	@mkdir -p $(LOGS)
+	for mode in func shift; do \
+		REPAIR_MODE=$$mode $(OPENROAD) flow/repair.tcl > $(LOGS)/06_repair_$$mode.log 2>&1 \
+			|| { tail -20 $(LOGS)/06_repair_$$mode.log; exit 1; }; \
+		grep -E "^repair: " $(LOGS)/06_repair_$$mode.log; \
+	done
+
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.spef &: $(STAMPS)/final
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/final.tcl > $(LOGS)/10_final.log 2>&1 || { tail -20 $(LOGS)/10_final.log; exit 1; }
+	grep -E "^final: " $(LOGS)/10_final.log
+
+$(STAMPS)/gds: $(FLOW)/final.def FORCE
+	$(call stamp,flow/gds.py $(FLOW)/final.def $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds $(KIT_LEF),klayout -v)
+
+$(FLOW)/final.gds: $(STAMPS)/gds
+	python3 flow/gds.py --def $(FLOW)/final.def --top harmonium --macro $(SRAM) --out $@ > $(LOGS)/11_gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/11_gds.log; exit 1; }
+	grep -E "^gds: " $(LOGS)/11_gds.log
+
+# One session a corner for the timing models, and one a mode for the SDC.
+$(VIEW_FILES) &: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final_pg.v flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	for view in func:slow func:typ func:fast shift:typ; do \
+		VIEW_MODE=$${view%%:*} VIEW_CORNER=$${view##*:} $(OPENROAD) flow/views.tcl > $(LOGS)/12_views_$${view/:/_}.log 2>&1 \
+			|| { tail -20 $(LOGS)/12_views_$${view/:/_}.log; exit 1; }; \
+		grep -E "^views: " $(LOGS)/12_views_$${view/:/_}.log; \
+	done
+	cp $(FLOW)/final.gds $(VIEWS)/harmonium.gds
+	cp $(FLOW)/final.v $(VIEWS)/harmonium.v
+	cp $(FLOW)/final_pg.v $(VIEWS)/harmonium_pg.v
+	cp $(FLOW)/final.spef $(VIEWS)/harmonium.spef
+
+runs/layout.png: $(FLOW)/final.gds flow/picture.py
+	python3 flow/picture.py $(FLOW)/final.gds $@
+
+check-final-cells: $(FLOW)/final.v $(FLOW)/final.gds
+	python3 scripts/check_cells.py --cells $(CELLS) $(FLOW)/final.v $(FLOW)/final.gds
+
+# The full build, sign-off and the project's own checks. Every check runs, and
+# the target fails if any of them fails.
+signoff: $(FLOW)/final.gds views
+	@status=0; \
+	signoff run signoff/harmonium.toml || status=1; \
+	for check in check-final-cells check-outline check-hold-buffers check-skew check-clock-slew scan-shift; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

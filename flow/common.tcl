@@ -102,3 +102,20 @@ proc report_clock_slack {file} {
     close $channel
     puts [join $lines \n]
 }
+
+# Worst and total slack at each corner, setup and hold, in ns.
+proc report_corner_slack {label mode} {
+    set lines {}
+    foreach corner [dict keys $::corners] {
+        set scene [sta::find_scene $corner]
+        set row {}
+        foreach side {max min} {
+            set worst [sta::worst_slack_scene $scene $side]
+            set total [sta::total_negative_slack_scene_cmd $scene $side]
+            lappend row [expr {$worst > 1e29 ? "none" : [format %.3f [expr {$worst * 1e9}]]}] [format %.3f [expr {$total * 1e9}]]
+        }
+        lappend lines [format "%s: %-5s %-5s setup WNS %8s TNS %10s  hold WNS %8s TNS %10s" $label $mode $corner {*}$row]
+    }
+    puts [join $lines \n]
+    return $lines
+}

@@ -3,7 +3,7 @@ set design harmonium
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set rtl_files [lsort [glob -nocomplain [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]/*.v]]
-set build build/flow
+set build [expr {[info exists ::env(FLOW)] ? $::env(FLOW) : "build/flow"}]
 
 # kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

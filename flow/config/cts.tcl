@@ -1,0 +1,23 @@
+# tree builder
+# Liberty's fanout limit of 8 binds the leaves as well.
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_split_buffer sg13g2_buf_8
+set clock_cluster_diameter 60
+set clock_buffer_distance 300
+
+# balancing
+# The builder leaves about 1 ns between early and late branches of this die.
+# Early branches get chains of small buffers right at their input until every
+# register is within a pad of the latest. The first pad ahead of a tree buffer
+# adds more, because that buffer then sees a slower edge.
+set pad_buffer sg13g2_buf_2
+set pad_delay 0.11
+set pad_delay_buffer 0.16
+set balance_passes 1
+
+# SRAM clock pins
+set sram_clock_lead 0.4
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_tolerance 0.06

@@ -1,0 +1,63 @@
+source flow/common.tcl
+source flow/config/route.tcl
+
+read_db $build/06_repair.odb
+read_libraries
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+estimate_parasitics -placement
+set clock_tree_built 1
+read_constraints $sdc_func
+set block [ord::get_db_block]
+
+# port diodes
+# Wires of the SoC reach the port buffers' gates through the block's pins and
+# no check here sees them, so each input gets a diode beside its buffer.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+        error "global_route: input [$bterm getName] drives nothing"
+    }
+    set load [[lindex $loads 0] getInst]
+    set diode [odb::dbInst_create $block $diode_master port_diode_[incr diodes]]
+    lassign [$load getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "global_route: $diodes port diodes"
+
+# routing
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $build/reports
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/07_congestion.rpt -verbose
+
+# antennas by the global routes
+repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+set violations [check_antennas -report_file $reports/07_antennas.rpt]
+puts "global_route: $violations nets over the antenna ratio after repair"
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_corner_slack global_route func
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $reports/07_timing_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/07_timing_hold.rpt
+report_clock_slack $reports/07_timing_summary.rpt
+
+report_area global_route
+save_stage 07_global_route
