@@ -8,7 +8,7 @@ Layout picture: not yet committed (no routed database exists yet).
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and passes all ten bench runs against the reference model. The flow reaches detailed placement. Clock tree, routing, GDS and a complete sign-off run have not been made yet.
+The design is not signed off. The RTL is complete at full size and passes all ten bench runs against the reference model. The flow reaches detailed placement, and stage scripts for the clock tree, repair, routing, GDS and views exist but have not produced a routed database. No complete sign-off run has been made. Placed timing on clk_core misses by several nanoseconds in the tree engine's bank scheduler.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -16,9 +16,9 @@ The design is not signed off. The RTL is complete at full size and passes all te
 | tree engine at most 5.0 cycles per tree (bench_tree_cycles) | 4.68 at LANES = 6 (schedule model 4.64) | signoff bench run, commit 9f5f73a; runs/schedule_model.rst | met on the RTL |
 | one pixel per clk_pix at every width | pixel_rate passes; FIFO count at most 9 of 16 | bench at commit bb55900 | met in simulation |
 | bench against the model | 10 of 10 runs pass; coverage passes; mutants 2 of 2 with 5 survivors | signoff --only lock,design,bench,mutants,coverage at commit bb55900 | met; survivors being answered |
-| setup at the slow corner, clk_core 8.695 ns | placed WNS -8.24 ns before repair (tree engine bank scheduler) | runs/place_first.rst, commit 512b633 | open |
+| setup at the slow corner, clk_core 8.695 ns | placed WNS -8.24 ns before repair at LANES = 8 (tree engine bank scheduler into the bank SRAM inputs); restructured scheduler copies outside the RTL reached -5.7 ns | runs/place_first.rst, commit 512b633 | open: the tree engine needs more pipelining |
 | setup at the slow corner, clk_pix 13.468 ns | placed WNS +4.23 ns | runs/place_first.rst | met at placement |
-| outline width 1.5 x height, 56% utilization | 3033 x 2022 um die, 51.5% after floorplan, 54.2% after detailed placement | runs/place_first.rst | estimate, fixed at RTL freeze |
+| outline width 1.5 x height, 56% utilization | 2920 x 1947 um die, 51.8% at global placement (LANES = 6) | make ci-flow at commit 1beab47 | estimate, fixed at RTL freeze |
 | hold at slow and fast, hold buffers under 8% | not measured | | open |
 | static IR drop within 2.5% | not measured | | open |
 | Metal1 to TopMetal1 only | no routing yet | | open |
