@@ -24,6 +24,7 @@
     "rtl/sync_4ff.v",
     "rtl/te_bank.v",
     "rtl/te_lane.v",
+    "rtl/te_root.v",
     "rtl/tree_engine.v",
     "rtl/harmonium.v"
   ],

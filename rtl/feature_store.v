@@ -76,6 +76,14 @@ module feature_store (
     .addr (word_addr)
   );
 
+  // bank access registers
+  reg  [5:0]  request_read;
+  reg  [53:0] request_addr;
+  reg  [3:0]  candidate;
+  wire [3:0]  queue_free;
+
+  assign queue_free = ~queue_valid;
+
   // token acceptance
   wire slot_ok;
   wire take;
@@ -87,7 +95,7 @@ module feature_store (
   wire give_back;
 
   assign slot_ok = row_open | (used < 5'd17);
-  assign fb_ready = (fb_kind == K_WORD) ? (~(&queue_valid) & slot_ok) :
+  assign fb_ready = (fb_kind == K_WORD) ? ((|queue_free) & slot_ok) :
                     (fb_kind == K_DONE) ? (~(|queue_valid) & slot_ok) :
                     (fb_kind == K_START) ? (~head_valid | (head_ended & ~tail_valid)) : 1'b1;
   assign take = fb_valid & fb_ready;
@@ -98,43 +106,15 @@ module feature_store (
   assign reserve = (take_word | take_done) & ~row_open;
   assign give_back = take_end & row_open;
 
-  // queue entry choice
+  // free entry for a new word
   reg  [3:0] free_pick;
-  reg  [3:0] write_pick;
   reg  [3:0] seen_free;
-  reg  [3:0] seen_write;
-  wire [3:0] write_ok;
-
-  generate
-    for (b = 0; b < 4; b = b + 1) begin : entry_ok
-      assign write_ok[b] = queue_valid[b] & ~(|(queue_bank[6*b +: 6] & rd_en));
-    end
-  endgenerate
 
   always @* begin
     seen_free = 4'd0;
-    seen_write = 4'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      free_pick[i] = ~queue_valid[i] & ~(|seen_free);
-      seen_free[i] = ~queue_valid[i];
-      write_pick[i] = write_ok[i] & ~(|seen_write);
-      seen_write[i] = write_ok[i];
-    end
-  end
-
-  // write port shared by every bank
-  reg  [5:0]  write_bank;
-  reg  [8:0]  write_addr;
-  reg  [63:0] write_data;
-
-  always @* begin
-    write_bank = 6'd0;
-    write_addr = 9'd0;
-    write_data = 64'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-      write_bank = write_bank | (queue_bank[6*i +: 6] & {6{write_pick[i]}});
-      write_addr = write_addr | (queue_addr[9*i +: 9] & {9{write_pick[i]}});
-      write_data = write_data | (queue_data[64*i +: 64] & {64{write_pick[i]}});
+      free_pick[i] = queue_free[i] & ~(|seen_free);
+      seen_free[i] = queue_free[i];
     end
   end
 
@@ -152,11 +132,16 @@ module feature_store (
         .gclk    (entry_clk)
       );
 
-      always @(posedge entry_clk) begin
-        bank <= word_bank;
-        addr <= word_addr;
-        data <= fb_data;
-      end
+      always @(posedge entry_clk or negedge rst_n)
+        if (!rst_n) begin
+          bank <= 6'd0;
+          addr <= 9'd0;
+          data <= 64'd0;
+        end else begin
+          bank <= word_bank;
+          addr <= word_addr;
+          data <= fb_data;
+        end
 
       assign queue_bank[6*b +: 6] = bank;
       assign queue_addr[9*b +: 9] = addr;
@@ -164,16 +149,84 @@ module feature_store (
     end
   endgenerate
 
+  // write candidate
+  // One queued word at a time is offered, in turn, and written in a cycle in
+  // which its bank has no read. The choice uses only registers, so it is made
+  // in the access cycle itself. The turn moves on whether or not the word was
+  // written, so a bank that is read back to back holds up only its own word.
+  reg  [5:0]  candidate_bank;
+  reg  [8:0]  candidate_addr;
+  reg  [63:0] write_data;
+  reg  [3:0]  pending;
+  reg  [3:0]  candidate_next;
+  wire        candidate_ok;
+  wire [5:0]  bank_read;
+  wire [5:0]  write_bank;
+  wire        wrote;
+
+  always @* begin
+    candidate_bank = 6'd0;
+    candidate_addr = 9'd0;
+    write_data = 64'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      candidate_bank = candidate_bank | (queue_bank[6*i +: 6] & {6{candidate[i]}});
+      candidate_addr = candidate_addr | (queue_addr[9*i +: 9] & {9{candidate[i]}});
+      write_data = write_data | (queue_data[64*i +: 64] & {64{candidate[i]}});
+    end
+  end
+
+  assign candidate_ok = |(candidate & queue_valid);
+  assign bank_read = request_read & {6{~rd_hold}};
+  assign write_bank = candidate_bank & ~bank_read & {6{candidate_ok}};
+  assign wrote = |write_bank;
+
+  always @* begin
+    pending = (queue_valid & ~candidate) | (free_pick & {4{take_word}});
+    candidate_next = candidate;
+    for (i = 0; i < 4; i = i + 1) begin
+      if (candidate[i]) begin
+        if (pending[(i + 3) % 4])
+          candidate_next = 4'd1 << ((i + 3) % 4);
+        if (pending[(i + 2) % 4])
+          candidate_next = 4'd1 << ((i + 2) % 4);
+        if (pending[(i + 1) % 4])
+          candidate_next = 4'd1 << ((i + 1) % 4);
+      end
+    end
+  end
+
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       queue_valid <= 4'd0;
-    else
-      queue_valid <= (queue_valid & ~write_pick) | (free_pick & {4{take_word}});
+      candidate <= 4'd1;
+    end else begin
+      queue_valid <= (queue_valid & ~(candidate & {4{wrote}})) | (free_pick & {4{take_word}});
+      candidate <= candidate_next;
+    end
+
+  // The engine's grant for the next cycle is held here, beside the macros.
+  // A stall holds it and keeps the read from the macro until the engine moves.
+  wire request_clk;
+
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (~rd_hold),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n)
+    if (!rst_n) begin
+      request_read <= 6'd0;
+      request_addr <= 54'd0;
+    end else begin
+      request_read <= rd_en;
+      request_addr <= rd_addr;
+    end
 
   // banks
   wire [383:0] bank_rdata;
   wire [5:0]   bank_en;
-  wire [5:0]   bank_we;
   wire [53:0]  bank_addr;
   reg  [5:0]   read_pending;
 
@@ -182,9 +235,8 @@ module feature_store (
       wire read_clk;
       reg  [63:0] read_data;
 
-      assign bank_en[b] = rd_en[b] | write_bank[b];
-      assign bank_we[b] = ~rd_en[b];
-      assign bank_addr[9*b +: 9] = rd_en[b] ? rd_addr[9*b +: 9] : write_addr;
+      assign bank_en[b] = bank_read[b] | write_bank[b];
+      assign bank_addr[9*b +: 9] = bank_read[b] ? request_addr[9*b +: 9] : candidate_addr;
 
       clock_gate u_read_gate (
         .clk     (clk),
@@ -193,8 +245,11 @@ module feature_store (
         .gclk    (read_clk)
       );
 
-      always @(posedge read_clk)
-        read_data <= bank_rdata[64*b +: 64];
+      always @(posedge read_clk or negedge rst_n)
+        if (!rst_n)
+          read_data <= 64'd0;
+        else
+          read_data <= bank_rdata[64*b +: 64];
 
       assign rd_data[64*b +: 64] = read_data;
     end
@@ -204,12 +259,12 @@ module feature_store (
     if (!rst_n)
       read_pending <= 6'd0;
     else
-      read_pending <= rd_en | (read_pending & {6{rd_hold}});
+      read_pending <= bank_read | (read_pending & {6{rd_hold}});
 
   sram_512x64 bank_ram0 (
     .clk   (clk),
     .en    (bank_en[0]),
-    .we    (bank_we[0]),
+    .we    (write_bank[0]),
     .addr  (bank_addr[8:0]),
     .wdata (write_data),
     .rdata (bank_rdata[63:0])
@@ -218,7 +273,7 @@ module feature_store (
   sram_512x64 bank_ram1 (
     .clk   (clk),
     .en    (bank_en[1]),
-    .we    (bank_we[1]),
+    .we    (write_bank[1]),
     .addr  (bank_addr[17:9]),
     .wdata (write_data),
     .rdata (bank_rdata[127:64])
@@ -227,7 +282,7 @@ module feature_store (
   sram_512x64 bank_ram2 (
     .clk   (clk),
     .en    (bank_en[2]),
-    .we    (bank_we[2]),
+    .we    (write_bank[2]),
     .addr  (bank_addr[26:18]),
     .wdata (write_data),
     .rdata (bank_rdata[191:128])
@@ -236,7 +291,7 @@ module feature_store (
   sram_512x64 bank_ram3 (
     .clk   (clk),
     .en    (bank_en[3]),
-    .we    (bank_we[3]),
+    .we    (write_bank[3]),
     .addr  (bank_addr[35:27]),
     .wdata (write_data),
     .rdata (bank_rdata[255:192])
@@ -245,7 +300,7 @@ module feature_store (
   sram_512x64 bank_ram4 (
     .clk   (clk),
     .en    (bank_en[4]),
-    .we    (bank_we[4]),
+    .we    (write_bank[4]),
     .addr  (bank_addr[44:36]),
     .wdata (write_data),
     .rdata (bank_rdata[319:256])
@@ -254,7 +309,7 @@ module feature_store (
   sram_512x64 bank_ram5 (
     .clk   (clk),
     .en    (bank_en[5]),
-    .we    (bank_we[5]),
+    .we    (write_bank[5]),
     .addr  (bank_addr[53:45]),
     .wdata (write_data),
     .rdata (bank_rdata[383:320])
@@ -311,42 +366,58 @@ module feature_store (
     end
   end
 
-  always @(posedge clk) begin
-    if (start_head) begin
-      head_number <= fb_data[18:14];
-      head_cols <= fb_data[13:7];
-      head_base <= write_slot;
-    end else if (shift) begin
-      head_number <= tail_number;
-      head_cols <= tail_cols;
-      head_base <= tail_base;
-    end
-    if (start_head)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_number <= 5'd0;
+      head_cols <= 7'd0;
+      head_base <= 5'd0;
       head_written <= 7'd0;
-    else
-      head_written <= (shift ? tail_written : head_written) + {6'd0, row_head};
-    if (start_head | shift)
       head_freed <= 7'd0;
-    else
-      head_freed <= head_freed + {6'd0, row_release};
-    if (end_head) begin
-      head_cut <= fb_data[0];
-      head_fc <= fb_data[14:8];
-    end else if (shift) begin
-      head_cut <= tail_cut;
-      head_fc <= tail_fc;
-    end
-    if (start_tail) begin
-      tail_number <= fb_data[18:14];
-      tail_cols <= fb_data[13:7];
-      tail_base <= write_slot;
+      head_cut <= 1'b0;
+      head_fc <= 7'd0;
+      tail_number <= 5'd0;
+      tail_cols <= 7'd0;
+      tail_base <= 5'd0;
       tail_written <= 7'd0;
+      tail_cut <= 1'b0;
+      tail_fc <= 7'd0;
     end else begin
-      tail_written <= tail_written + {6'd0, row_tail};
-    end
-    if (end_tail) begin
-      tail_cut <= fb_data[0];
-      tail_fc <= fb_data[14:8];
+      if (start_head) begin
+        head_number <= fb_data[18:14];
+        head_cols <= fb_data[13:7];
+        head_base <= write_slot;
+      end else if (shift) begin
+        head_number <= tail_number;
+        head_cols <= tail_cols;
+        head_base <= tail_base;
+      end
+      if (start_head)
+        head_written <= 7'd0;
+      else
+        head_written <= (shift ? tail_written : head_written) + {6'd0, row_head};
+      if (start_head | shift)
+        head_freed <= 7'd0;
+      else
+        head_freed <= head_freed + {6'd0, row_release};
+      if (end_head) begin
+        head_cut <= fb_data[0];
+        head_fc <= fb_data[14:8];
+      end else if (shift) begin
+        head_cut <= tail_cut;
+        head_fc <= tail_fc;
+      end
+      if (start_tail) begin
+        tail_number <= fb_data[18:14];
+        tail_cols <= fb_data[13:7];
+        tail_base <= write_slot;
+        tail_written <= 7'd0;
+      end else begin
+        tail_written <= tail_written + {6'd0, row_tail};
+      end
+      if (end_tail) begin
+        tail_cut <= fb_data[0];
+        tail_fc <= fb_data[14:8];
+      end
     end
   end
 

@@ -61,6 +61,7 @@ module tree_engine #(
 
   // configuration
   reg  [7:0]   tree_count;
+  reg  [6:0]   last_tree;
   reg  [127:0] first_row;
   wire         first_clk;
   wire         count_clk;
@@ -79,20 +80,25 @@ module tree_engine #(
     .gclk    (count_clk)
   );
 
-  always @(posedge first_clk)
-    first_row <= cfg_tree_data;
+  always @(posedge first_clk or negedge rst_n)
+    if (!rst_n)
+      first_row <= 128'd0;
+    else
+      first_row <= cfg_tree_data;
 
   always @(posedge count_clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       tree_count <= 8'd0;
-    else
+      last_tree <= 7'd0;
+    end else begin
       tree_count <= cfg_count;
+      last_tree <= cfg_count[6:0] - 7'd1;
+    end
 
-  // The stall is a flop because it gates every stage clock.
+  // The stall and its complement are flops because they gate every stage clock.
   reg  stall;
-  wire advance;
+  reg  advance;
 
-  assign advance = ~stall;
   assign rd_hold = stall;
 
   // slot stages
@@ -104,35 +110,34 @@ module tree_engine #(
   reg  [495:0]   s1_record;
   reg  [495:0]   s2_record;
   reg  [495:0]   s3_record;
+  reg            s0_load;
+  reg            s0_first;
+  reg  [1:0]     s0_load_row;
+  reg            s0_load_copy;
   reg            s1_load;
   reg  [1:0]     s1_load_row;
   reg            s1_load_copy;
   reg            s2_load;
   reg  [1:0]     s2_load_row;
   reg            s2_load_copy;
-  reg  [3:0]     root3_channel;
+  reg            root_load;
+  reg  [6:0]     next_column2;
+  reg  [4:0]     next_slot2;
+  reg  [44:0]    root3_words;
+  reg  [2:0]     root3_offset;
   reg  [7:0]     root3_threshold;
-  reg  [6:0]     root3_column;
-  reg  [4:0]     root3_slot;
-  reg  [44:0]    root0_words;
-  reg  [2:0]     root0_offset;
-  reg  [7:0]     root0_threshold;
-  reg            root0_zero;
+  reg            root3_zero;
   wire [STATE_WIDTH-1:0]  s1_state_next;
   wire [STATE_WIDTH-1:0]  s0_state_next;
   wire [495:0]   s3_record_next;
-  wire [3:0]     stage_clk;
+  wire           stage_clk;
 
-  generate
-    for (g = 0; g < 4; g = g + 1) begin : stage
-      clock_gate u_gate (
-        .clk     (clk),
-        .en      (advance),
-        .scan_en (scan_en),
-        .gclk    (stage_clk[g])
-      );
-    end
-  endgenerate
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (advance),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
 
   // group table
   wire [3:0]         group_valid;
@@ -143,53 +148,83 @@ module tree_engine #(
   wire [4*LANES-1:0] group_live;
   wire [4*SCORE_WIDTH-1:0] group_score;
   wire [31:0]        group_issue;
+  wire [3:0]         group_waiting;
+  wire [3:0]         group_left;
   wire [31:0]        group_retire;
   wire [4*48-1:0]    group_root;
   reg  [15:0]        group_older;
+  wire [1:0]         free_group;
 
-  // lanes
+  // lanes and banks
   wire [6*LANES-1:0]  lane_s0_need;
   wire [9*LANES-1:0]  lane_s0_addr;
-  wire [LANES-1:0]    lane_late;
   wire [12*LANES-1:0] lane_leaf;
-  wire [6*LANES-1:0]  lane_s1_need;
-  wire [9*LANES-1:0]  lane_s1_addr;
+  wire [6*LANES-1:0]  lane_s3_need;
+  wire [9*LANES-1:0]  lane_s3_addr;
+  wire [3*LANES-1:0]  lane_index;
+  wire [6*LANES-1:0]  lane_bank;
   wire [LANES-1:0]    lane_done;
-  wire [53:0]         bank_addr;
+  wire [LANES-1:0]    lane_late;
   wire [5:0]          bank_read;
+  wire [53:0]         bank_addr;
+  wire [5:0]          grant_valid;
+  wire [53:0]         grant_addr;
+  wire [48*LANES-1:0] capture_bytes;
+  wire [48*LANES-1:0] select_bytes;
 
   // stage 0 fields
   wire        s0_busy;
   wire [1:0]  s0_group;
   wire        s0_tag;
-  wire [6:0]  s0_tree;
-  wire        s0_rows;
-  wire [1:0]  s0_row;
   wire        s0_next;
   wire [1:0]  s0_next_group;
   wire        s0_next_tag;
   wire        s0_result;
   wire [1:0]  s0_result_group;
   wire        s0_result_tag;
-  wire [6:0]  s0_result_tree;
   wire        s0_result_last;
   wire [18:0] s0_result_cascade;
 
   assign s0_busy = s0_state[C_BUSY];
   assign s0_group = s0_state[C_GROUP +: 2];
   assign s0_tag = s0_state[C_TAG];
-  assign s0_tree = s0_state[C_TREE +: 7];
-  assign s0_rows = s0_state[C_ROWS];
-  assign s0_row = s0_state[C_ROW +: 2];
   assign s0_next = s0_state[C_NEXT];
   assign s0_next_group = s0_state[C_NEXT_GROUP +: 2];
   assign s0_next_tag = s0_state[C_NEXT_TAG];
   assign s0_result = s0_state[C_RESULT];
   assign s0_result_group = s0_state[C_RESULT_GROUP +: 2];
   assign s0_result_tag = s0_state[C_RESULT_TAG];
-  assign s0_result_tree = s0_state[C_RESULT_TREE +: 7];
   assign s0_result_last = s0_state[C_RESULT_LAST];
   assign s0_result_cascade = s0_state[C_RESULT_CASCADE +: 19];
+
+  // stage 3 fields
+  wire        s3_busy;
+  wire [1:0]  s3_group;
+  wire        s3_tag;
+  wire [6:0]  s3_tree;
+  wire        s3_rows;
+  wire [1:0]  s3_row;
+  wire        s3_next;
+  wire [1:0]  s3_next_group;
+  wire        s3_next_tag;
+  wire [6:0]  s3_next_tree;
+  wire        s3_result;
+  wire [1:0]  s3_result_group;
+  wire [6:0]  s3_result_tree;
+
+  assign s3_busy = s3_state[C_BUSY];
+  assign s3_group = s3_state[C_GROUP +: 2];
+  assign s3_tag = s3_state[C_TAG];
+  assign s3_tree = s3_state[C_TREE +: 7];
+  assign s3_rows = s3_state[C_ROWS];
+  assign s3_row = s3_state[C_ROW +: 2];
+  assign s3_next = s3_state[C_NEXT];
+  assign s3_next_group = s3_state[C_NEXT_GROUP +: 2];
+  assign s3_next_tag = s3_state[C_NEXT_TAG];
+  assign s3_next_tree = s3_state[C_NEXT_TREE +: 7];
+  assign s3_result = s3_state[C_RESULT];
+  assign s3_result_group = s3_state[C_RESULT_GROUP +: 2];
+  assign s3_result_tree = s3_state[C_RESULT_TREE +: 7];
 
   // abandoned trees and results
   wire current_ok;
@@ -204,42 +239,70 @@ module tree_engine #(
   assign busy_kept = s0_busy & current_ok;
   assign next_kept = s0_next & next_ok;
 
-  // retire, score update
+  // retire and score update
   reg              s0_retire;
+  reg  [SCORE_WIDTH-1:0] retire_score;
   wire             retire;
   wire             retire_fire;
   wire             last_fire;
-  wire [SCORE_WIDTH-1:0] old_score;
   reg  [SCORE_WIDTH-1:0] new_score;
 
   assign retire = s0_retire & result_ok;
   assign retire_fire = retire & advance;
   assign last_fire = retire_fire & s0_result_last;
-  assign old_score = group_score[SCORE_WIDTH*s0_result_group +: SCORE_WIDTH];
+
+  // The leaf arrives late, so the sum is split in carry-select form: the
+  // upper parts of the score are prepared for each carry and sign.
+  function [18:0] score_add;
+    input [18:0] score;
+    input [11:0] leaf;
+    reg   [6:0]  low;
+    reg   [6:0]  middle0;
+    reg   [6:0]  middle1;
+    reg   [5:0]  middle;
+    reg   [6:0]  high;
+    begin
+      low = {1'b0, score[5:0]} + {1'b0, leaf[5:0]};
+      middle0 = {1'b0, score[11:6]} + {1'b0, leaf[11:6]};
+      middle1 = {1'b0, score[11:6]} + {1'b0, leaf[11:6]} + 7'd1;
+      middle = low[6] ? middle1[5:0] : middle0[5:0];
+      high = score[18:12];
+      case ({leaf[11], low[6] ? middle1[6] : middle0[6]})
+        2'b01: high = score[18:12] + 7'd1;
+        2'b10: high = score[18:12] - 7'd1;
+        default: high = score[18:12];
+      endcase
+      score_add = {high, middle, low[5:0]};
+    end
+  endfunction
 
   always @* begin
     for (i = 0; i < LANES; i = i + 1)
-      new_score[19*i +: 19] = old_score[19*i +: 19] + {{7{lane_leaf[12*i+11]}}, lane_leaf[12*i +: 12]};
+      new_score[19*i +: 19] = score_add(retire_score[19*i +: 19], lane_leaf[12*i +: 12]);
   end
 
   // cascade test, one cycle later
   reg              check_valid;
   reg  [1:0]       check_group;
-  reg              check_tag;
   reg              check_last;
   reg  [18:0]      check_cascade;
+  reg  [SCORE_WIDTH-1:0] check_score;
+  wire             check_clk;
   wire             check_ok;
   wire             check_last_fire;
-  wire [SCORE_WIDTH-1:0] check_score;
   wire [LANES-1:0] check_live;
   reg  [LANES-1:0] pass;
   wire [LANES-1:0] new_live;
   wire             retire_exit;
 
-  assign check_ok = check_valid & group_valid[check_group] & (group_tag[check_group] == check_tag);
+  // A group still valid at the check is the one that retired, since an entry
+  // cannot be reallocated while valid.
+  reg  [3:0]       check_select;
+
+  assign check_ok = check_valid & (|(check_select & group_valid));
   assign check_last_fire = check_ok & check_last;
-  assign check_score = group_score[SCORE_WIDTH*check_group +: SCORE_WIDTH];
-  assign check_live = group_live[LANES*check_group +: LANES];
+  assign check_live = (group_live[0 +: LANES] & {LANES{check_select[0]}}) | (group_live[LANES +: LANES] & {LANES{check_select[1]}}) |
+                      (group_live[2*LANES +: LANES] & {LANES{check_select[2]}}) | (group_live[3*LANES +: LANES] & {LANES{check_select[3]}});
 
   always @* begin
     for (i = 0; i < LANES; i = i + 1)
@@ -249,96 +312,61 @@ module tree_engine #(
   assign new_live = check_live & pass;
   assign retire_exit = ~(|new_live) | check_last;
 
+  clock_gate u_check_gate (
+    .clk     (clk),
+    .en      (retire_fire),
+    .scan_en (scan_en),
+    .gclk    (check_clk)
+  );
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       check_valid <= 1'b0;
     else
       check_valid <= retire_fire;
 
-  always @(posedge clk) begin
-    check_group <= s0_result_group;
-    check_tag <= s0_result_tag;
-    check_last <= s0_result_last;
-    check_cascade <= s0_result_cascade;
-  end
-
-  // dispatch
-  wire             all_late;
-  wire             eligible;
-  wire [3:1]       older_slot;
-  wire             own_oldest;
-  wire [7:0]       own_issue;
-  wire             own_left;
-  reg  [3:0]       waiting;
-  reg  [3:0]       has_left;
-  reg  [3:0]       oldest_waiting;
-  reg  [3:0]       oldest_left;
-  wire [1:0]       waiting_group;
-  wire [1:0]       left_group;
-  wire             dispatch;
-  wire             dispatch_fire;
-  wire [1:0]       dispatch_group;
-  wire [6:0]       dispatch_tree;
-  wire             row_read;
-
-  assign all_late = &lane_late;
-  assign row_read = busy_kept & s0_rows;
-  assign eligible = ~next_kept & (~busy_kept | (all_late & ~s0_rows));
-
-  assign older_slot[1] = s1_state[C_BUSY] & (s1_state[C_GROUP +: 2] == s0_group) & (s1_state[C_TAG] == s0_tag) & (s1_state[C_TREE +: 7] < s0_tree);
-  assign older_slot[2] = s2_state[C_BUSY] & (s2_state[C_GROUP +: 2] == s0_group) & (s2_state[C_TAG] == s0_tag) & (s2_state[C_TREE +: 7] < s0_tree);
-  assign older_slot[3] = s3_state[C_BUSY] & (s3_state[C_GROUP +: 2] == s0_group) & (s3_state[C_TAG] == s0_tag) & (s3_state[C_TREE +: 7] < s0_tree);
-  assign own_oldest = ~(|older_slot);
-  assign own_issue = group_issue[8*s0_group +: 8];
-  assign own_left = current_ok & (own_issue < tree_count);
-
-  always @* begin
-    for (i = 0; i < 4; i = i + 1) begin
-      waiting[i] = group_valid[i] & (group_issue[8*i +: 8] == 8'd0);
-      has_left[i] = group_valid[i] & (group_issue[8*i +: 8] < tree_count);
+  always @(posedge check_clk or negedge rst_n)
+    if (!rst_n) begin
+      check_group <= 2'd0;
+      check_select <= 4'd0;
+      check_last <= 1'b0;
+      check_cascade <= 19'd0;
+      check_score <= {SCORE_WIDTH{1'b0}};
+    end else begin
+      check_group <= s0_result_group;
+      check_select <= 4'd1 << s0_result_group;
+      check_last <= s0_result_last;
+      check_cascade <= s0_result_cascade;
+      check_score <= new_score;
     end
-    for (i = 0; i < 4; i = i + 1) begin
-      oldest_waiting[i] = waiting[i];
-      oldest_left[i] = has_left[i];
-      for (j = 0; j < 4; j = j + 1) begin
-        if (j != i) begin
-          oldest_waiting[i] = oldest_waiting[i] & ~(waiting[j] & group_older[4*j+i]);
-          oldest_left[i] = oldest_left[i] & ~(has_left[j] & group_older[4*j+i]);
-        end
-      end
-    end
-  end
 
-  assign waiting_group = {oldest_waiting[3] | oldest_waiting[2], oldest_waiting[3] | oldest_waiting[1]};
-  assign left_group = {oldest_left[3] | oldest_left[2], oldest_left[3] | oldest_left[1]};
-
-  assign dispatch = eligible & (|has_left);
-  assign dispatch_group = (own_left & own_oldest) ? s0_group : (|waiting) ? waiting_group : own_left ? s0_group : left_group;
-  assign dispatch_tree = group_issue[8*dispatch_group +: 7];
-  assign dispatch_fire = dispatch & advance;
-
-  // idle slot starting tree 0
-  wire start_now;
-
-  assign start_now = dispatch & ~busy_kept & (dispatch_tree == 7'd0);
+  // stage 0 to stage 1
+  assign s1_state_next[C_BUSY] = busy_kept;
+  assign s1_state_next[C_NEXT - 1:C_GROUP] = s0_state[C_NEXT - 1:C_GROUP];
+  assign s1_state_next[C_NEXT] = next_kept;
+  assign s1_state_next[C_RESULT - 1:C_NEXT_GROUP] = s0_state[C_RESULT - 1:C_NEXT_GROUP];
+  assign s1_state_next[C_RESULT] = s0_result & result_ok & ~retire;
+  assign s1_state_next[STATE_WIDTH - 1:C_RESULT_GROUP] = s0_state[STATE_WIDTH - 1:C_RESULT_GROUP];
 
   // tree memory
-  wire         tree_read;
-  wire [8:0]   tree_addr;
+  // The row read is requested at stage 3 and held in a register, so the macro
+  // inputs come from flops in the read cycle.
+  reg          tree_request;
+  reg  [8:0]   tree_request_addr;
   wire [63:0]  tree_rdata0;
   wire [63:0]  tree_rdata1;
   reg          tree_pending;
   reg  [127:0] tree_data;
   wire         tree_clk;
+  wire         tree_read;
 
-  assign tree_read = (row_read | start_now | (dispatch & (dispatch_tree != 7'd0))) & advance;
-  assign tree_addr = row_read ? {s0_tree, s0_row} : {dispatch_tree, 1'b0, start_now};
+  assign tree_read = tree_request & advance;
 
   sram_512x64 tree_ram0 (
     .clk   (clk),
     .en    (cfg_tree_we | tree_read),
     .we    (cfg_tree_we),
-    .addr  (cfg_tree_we ? cfg_tree_row : tree_addr),
+    .addr  (cfg_tree_we ? cfg_tree_row : tree_request_addr),
     .wdata (cfg_tree_data[63:0]),
     .rdata (tree_rdata0)
   );
@@ -347,7 +375,7 @@ module tree_engine #(
     .clk   (clk),
     .en    (cfg_tree_we | tree_read),
     .we    (cfg_tree_we),
-    .addr  (cfg_tree_we ? cfg_tree_row : tree_addr),
+    .addr  (cfg_tree_we ? cfg_tree_row : tree_request_addr),
     .wdata (cfg_tree_data[127:64]),
     .rdata (tree_rdata1)
   );
@@ -365,208 +393,398 @@ module tree_engine #(
     else
       tree_pending <= tree_read | (tree_pending & stall);
 
-  always @(posedge tree_clk)
-    tree_data <= {tree_rdata1, tree_rdata0};
+  always @(posedge tree_clk or negedge rst_n)
+    if (!rst_n)
+      tree_data <= 128'd0;
+    else
+      tree_data <= {tree_rdata1, tree_rdata0};
 
-  // stage 0 to stage 1
-  assign s1_state_next[C_BUSY] = busy_kept | start_now;
-  assign s1_state_next[C_GROUP +: 2] = start_now ? dispatch_group : s0_group;
-  assign s1_state_next[C_TAG] = start_now ? group_tag[dispatch_group] : s0_tag;
-  assign s1_state_next[C_TREE +: 7] = start_now ? 7'd0 : s0_tree;
-  assign s1_state_next[C_ROWS] = start_now | (s0_rows & ~(row_read & (s0_row == 2'd3)));
-  assign s1_state_next[C_ROW +: 2] = start_now ? 2'd2 : row_read ? s0_row + 2'd1 : s0_row;
-  assign s1_state_next[C_NEXT] = next_kept | (dispatch & ~start_now);
-  assign s1_state_next[C_NEXT_GROUP +: 2] = dispatch ? dispatch_group : s0_next_group;
-  assign s1_state_next[C_NEXT_TAG] = dispatch ? group_tag[dispatch_group] : s0_next_tag;
-  assign s1_state_next[C_NEXT_TREE +: 7] = dispatch ? dispatch_tree : s0_state[C_NEXT_TREE +: 7];
-  assign s1_state_next[C_RESULT] = s0_result & result_ok & ~retire;
-  assign s1_state_next[C_RESULT_GROUP +: 2] = s0_result_group;
-  assign s1_state_next[C_RESULT_TAG] = s0_result_tag;
-  assign s1_state_next[C_RESULT_TREE +: 7] = s0_result_tree;
-  assign s1_state_next[C_RESULT_LAST] = s0_result_last;
-  assign s1_state_next[C_RESULT_CASCADE +: 19] = s0_result_cascade;
-
-  // stage 2, row load and next root
+  // stage 2, row load and the root words of the slot's next tree
   wire [127:0] load_word;
   wire [18:0]  root_row;
-  wire [6:0]   root_group_column;
-  wire [4:0]   root_group_slot;
-  wire [4:0]   root_row_sum;
   wire [1:0]   s2_next_group;
+  wire [6:0]   root_column;
+  wire [4:0]   root_sum;
+  wire [4:0]   root_slot;
+  wire [3:0]   root_word;
+  wire         root_zero;
+  wire [5:0]   root_bank0;
+  wire [5:0]   root_bank1;
+  wire [5:0]   root_bank2;
+  wire [8:0]   root_addr0;
+  wire [8:0]   root_addr1;
+  wire [8:0]   root_addr2;
 
   assign s2_next_group = s2_state[C_NEXT_GROUP +: 2];
-  assign load_word = s2_load_copy ? first_row : tree_data;
-  assign s3_record_next[127:0] = (s2_load & (s2_load_row == 2'd0)) ? load_word : s2_record[127:0];
+  // The flop copy of tree 0's first row goes in at stage 1, so stage 2 only
+  // loads from the tree memory.
+  assign load_word = tree_data;
+  assign s3_record_next[127:0] = (s2_load & ~s2_load_copy & (s2_load_row == 2'd0)) ? load_word : s2_record[127:0];
   assign s3_record_next[255:128] = (s2_load & (s2_load_row == 2'd1)) ? load_word : s2_record[255:128];
   assign s3_record_next[383:256] = (s2_load & (s2_load_row == 2'd2)) ? load_word : s2_record[383:256];
   assign s3_record_next[495:384] = (s2_load & (s2_load_row == 2'd3)) ? load_word[111:0] : s2_record[495:384];
 
-  assign root_row = s3_record_next[18:0];
-  assign root_group_column = group_column[7*s2_next_group +: 7];
-  assign root_group_slot = group_slot[5*s2_next_group +: 5];
-  assign root_row_sum = root_group_slot + {1'b0, root_row[7:4]};
-
-  // stage 3, completion and start
-  wire [5:0]  root_bank0;
-  wire [5:0]  root_bank1;
-  wire [5:0]  root_bank2;
-  wire [8:0]  root_addr0;
-  wire [8:0]  root_addr1;
-  wire [8:0]  root_addr2;
-  wire [3:0]  root_word;
-  wire        s3_busy;
-  wire        s3_next;
-  wire        s3_result;
-  wire        complete;
-  wire        start;
-  wire [6:0]  last_tree;
-
-  assign root_word = root3_column[6:3];
+  assign root_row = root_load ? tree_data[18:0] : s2_record[18:0];
+  assign root_column = next_column2 + {4'd0, root_row[10:8]};
+  assign root_sum = next_slot2 + {1'b0, root_row[7:4]};
+  assign root_slot = (root_sum >= 5'd17) ? root_sum - 5'd17 : root_sum;
+  assign root_word = root_column[6:3];
+  assign root_zero = root_row[3] & root_row[2];
 
   fs_map u_root_map0 (
-    .slot (root3_slot),
+    .slot (root_slot),
     .wcol (root_word),
-    .ch   (root3_channel),
+    .ch   (root_row[3:0]),
     .bank (root_bank0),
     .addr (root_addr0)
   );
 
   fs_map u_root_map1 (
-    .slot (root3_slot),
+    .slot (root_slot),
     .wcol (root_word + 4'd1),
-    .ch   (root3_channel),
+    .ch   (root_row[3:0]),
     .bank (root_bank1),
     .addr (root_addr1)
   );
 
   fs_map u_root_map2 (
-    .slot (root3_slot),
+    .slot (root_slot),
     .wcol (root_word + 4'd2),
-    .ch   (root3_channel),
+    .ch   (root_row[3:0]),
     .bank (root_bank2),
     .addr (root_addr2)
   );
 
-  assign s3_busy = s3_state[C_BUSY];
-  assign s3_next = s3_state[C_NEXT];
-  assign s3_result = s3_state[C_RESULT];
-  assign complete = s3_busy & (&lane_done) & ~s3_result;
-  assign start = s3_next & (~s3_busy | complete);
-  assign last_tree = tree_count[6:0] - 7'd1;
+  // stage 3, completion, start and dispatch
+  wire        busy3;
+  wire        next3;
+  wire        complete;
+  wire        idle_next;
+  wire        start;
+  wire        start_now;
+  wire        eligible;
+  wire        row_read;
 
-  assign s0_state_next[C_BUSY] = start | (s3_busy & ~complete);
-  assign s0_state_next[C_GROUP +: 2] = start ? s3_state[C_NEXT_GROUP +: 2] : s3_state[C_GROUP +: 2];
-  assign s0_state_next[C_TAG] = start ? s3_state[C_NEXT_TAG] : s3_state[C_TAG];
-  assign s0_state_next[C_TREE +: 7] = start ? s3_state[C_NEXT_TREE +: 7] : s3_state[C_TREE +: 7];
-  assign s0_state_next[C_ROWS] = start | s3_state[C_ROWS];
-  assign s0_state_next[C_ROW +: 2] = start ? 2'd1 : s3_state[C_ROW +: 2];
-  assign s0_state_next[C_NEXT] = s3_next & ~start;
-  assign s0_state_next[C_NEXT_GROUP +: 2] = s3_state[C_NEXT_GROUP +: 2];
-  assign s0_state_next[C_NEXT_TAG] = s3_state[C_NEXT_TAG];
-  assign s0_state_next[C_NEXT_TREE +: 7] = s3_state[C_NEXT_TREE +: 7];
+  // The group checks and the and across the lanes are taken at stage 2 and
+  // registered. A group that exits in between leaves at worst a tree that
+  // stage 0 abandons.
+  reg         current_ok3;
+  reg         next_ok3;
+  reg         all_done3;
+  reg         all_late3;
+
+  always @(posedge stage_clk or negedge rst_n)
+    if (!rst_n) begin
+      current_ok3 <= 1'b0;
+      next_ok3 <= 1'b0;
+      all_done3 <= 1'b1;
+      all_late3 <= 1'b1;
+    end else begin
+      current_ok3 <= group_valid[s2_state[C_GROUP +: 2]] & (group_tag[s2_state[C_GROUP +: 2]] == s2_state[C_TAG]);
+      next_ok3 <= group_valid[s2_next_group] & (group_tag[s2_next_group] == s2_state[C_NEXT_TAG]);
+      all_done3 <= &lane_done;
+      all_late3 <= &lane_late;
+    end
+
+  assign busy3 = s3_busy & current_ok3;
+  assign next3 = s3_next & next_ok3;
+  assign complete = busy3 & all_done3 & ~s3_result;
+  assign idle_next = ~busy3 | complete;
+  assign start = next3 & idle_next;
+  assign eligible = ~next3 & (~busy3 | (all_late3 & ~s3_rows));
+  assign row_read = busy3 & ~complete & s3_rows;
+
+  // dispatch choice
+  wire [2:0]       older_slot;
+  wire             own_oldest;
+  wire             own_left;
+  reg  [3:0]       waiting;
+  reg  [3:0]       has_left;
+  reg  [3:0]       oldest_waiting;
+  reg  [3:0]       oldest_left;
+  wire [1:0]       waiting_group;
+  wire [1:0]       left_group;
+  wire             dispatch;
+  wire             dispatch_fire;
+  wire [1:0]       dispatch_group;
+  wire [6:0]       dispatch_tree;
+  wire             dispatch_zero;
+
+  assign older_slot[0] = s0_busy & (s0_group == s3_group) & (s0_tag == s3_tag) & (s0_state[C_TREE +: 7] < s3_tree);
+  assign older_slot[1] = s1_state[C_BUSY] & (s1_state[C_GROUP +: 2] == s3_group) & (s1_state[C_TAG] == s3_tag) & (s1_state[C_TREE +: 7] < s3_tree);
+  assign older_slot[2] = s2_state[C_BUSY] & (s2_state[C_GROUP +: 2] == s3_group) & (s2_state[C_TAG] == s3_tag) & (s2_state[C_TREE +: 7] < s3_tree);
+  assign own_oldest = ~(|older_slot);
+  assign own_left = current_ok3 & has_left[s3_group];
+
+  always @* begin
+    waiting = group_valid & group_waiting;
+    has_left = group_valid & group_left;
+  end
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : oldest
+      wire [3:0] older_waiting;
+      wire [3:0] older_left;
+
+      for (l = 0; l < 4; l = l + 1) begin : other
+        if (l == g) begin : self
+          assign older_waiting[l] = 1'b0;
+          assign older_left[l] = 1'b0;
+        end else begin : peer
+          assign older_waiting[l] = waiting[l] & group_older[4*l+g];
+          assign older_left[l] = has_left[l] & group_older[4*l+g];
+        end
+      end
+
+      always @* begin
+        oldest_waiting[g] = waiting[g] & ~(|older_waiting);
+        oldest_left[g] = has_left[g] & ~(|older_left);
+      end
+    end
+  endgenerate
+
+  assign waiting_group = {oldest_waiting[3] | oldest_waiting[2], oldest_waiting[3] | oldest_waiting[1]};
+  assign left_group = {oldest_left[3] | oldest_left[2], oldest_left[3] | oldest_left[1]};
+
+  // The oldest waiting group is registered, so that the root words and live
+  // bits of a tree 0 start come from flops. A choice that stopped waiting in
+  // the meantime is skipped. Groups only join younger, so one still waiting
+  // is still the oldest.
+  reg  [1:0]       waiting_choice;
+  wire             waiting_live;
+  reg  [3:0]       waiting_rest;
+  reg  [3:0]       second_waiting;
+  wire [1:0]       second_group;
+  wire [1:0]       first_choice;
+  wire [1:0]       second_choice;
+  wire             choice_taken;
+
+  // next choice, with the group entering in this cycle as the youngest
+  always @* begin
+    waiting_rest = waiting & ~oldest_waiting;
+    for (i = 0; i < 4; i = i + 1) begin
+      second_waiting[i] = waiting_rest[i];
+      for (j = 0; j < 4; j = j + 1)
+        if (j != i)
+          second_waiting[i] = second_waiting[i] & ~(waiting_rest[j] & group_older[4*j+i]);
+    end
+  end
+
+  assign second_group = {second_waiting[3] | second_waiting[2], second_waiting[3] | second_waiting[1]};
+  assign first_choice = (|waiting) ? waiting_group : free_group;
+  assign second_choice = (|waiting_rest) ? second_group : free_group;
+  assign choice_taken = dispatch_fire & dispatch_zero & (waiting_choice == waiting_group);
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      waiting_choice <= 2'd0;
+    else
+      waiting_choice <= choice_taken ? second_choice : first_choice;
+
+  assign waiting_live = waiting[waiting_choice];
+
+  assign dispatch = eligible & (|has_left);
+  assign dispatch_group = (own_left & own_oldest) ? s3_group : waiting_live ? waiting_choice : own_left ? s3_group : left_group;
+  assign dispatch_tree = group_issue[8*dispatch_group +: 7];
+  assign dispatch_fire = dispatch & advance;
+
+  // Tree 0 of the waiting group is chosen unless the slot's own group comes first.
+  assign dispatch_zero = waiting_live & ~(own_left & own_oldest);
+
+  // An idle slot that takes tree 0 starts it at once from the flop copy of row 0.
+  assign start_now = eligible & dispatch_zero & idle_next;
+
+  // next pass of the slot
+  wire [1:0]  result_group_next;
+  wire [6:0]  result_tree_next;
+  wire        started;
+
+  assign started = start | start_now;
+  assign result_group_next = s3_result ? s3_result_group : s3_group;
+  assign result_tree_next = s3_result ? s3_result_tree : s3_tree;
+
+  assign s0_state_next[C_BUSY] = started | (busy3 & ~complete);
+  assign s0_state_next[C_GROUP +: 2] = start ? s3_next_group : start_now ? waiting_choice : s3_group;
+  assign s0_state_next[C_TAG] = start ? s3_next_tag : start_now ? group_tag[waiting_choice] : s3_tag;
+  assign s0_state_next[C_TREE +: 7] = start ? s3_next_tree : start_now ? 7'd0 : s3_tree;
+  assign s0_state_next[C_ROWS] = started | (s3_rows & ~(row_read & (s3_row == 2'd3)));
+  assign s0_state_next[C_ROW +: 2] = started ? 2'd2 : row_read ? s3_row + 2'd1 : s3_row;
+  assign s0_state_next[C_NEXT] = (next3 & ~start) | (dispatch & ~start_now);
+  assign s0_state_next[C_NEXT_GROUP +: 2] = dispatch ? dispatch_group : s3_next_group;
+  assign s0_state_next[C_NEXT_TAG] = dispatch ? group_tag[dispatch_group] : s3_next_tag;
+  assign s0_state_next[C_NEXT_TREE +: 7] = dispatch ? dispatch_tree : s3_next_tree;
   assign s0_state_next[C_RESULT] = s3_result | complete;
-  assign s0_state_next[C_RESULT_GROUP +: 2] = complete ? s3_state[C_GROUP +: 2] : s3_state[C_RESULT_GROUP +: 2];
-  assign s0_state_next[C_RESULT_TAG] = complete ? s3_state[C_TAG] : s3_state[C_RESULT_TAG];
-  assign s0_state_next[C_RESULT_TREE +: 7] = complete ? s3_state[C_TREE +: 7] : s3_state[C_RESULT_TREE +: 7];
-  assign s0_state_next[C_RESULT_LAST] = complete ? (s3_state[C_TREE +: 7] == last_tree) : s3_state[C_RESULT_LAST];
-  assign s0_state_next[C_RESULT_CASCADE +: 19] = complete ? s3_record[477 +: 19] : s3_state[C_RESULT_CASCADE +: 19];
+  assign s0_state_next[C_RESULT_GROUP +: 2] = result_group_next;
+  assign s0_state_next[C_RESULT_TAG] = s3_result ? s3_state[C_RESULT_TAG] : s3_tag;
+  assign s0_state_next[C_RESULT_TREE +: 7] = result_tree_next;
+  assign s0_state_next[C_RESULT_LAST] = s3_result ? s3_state[C_RESULT_LAST] : (s3_tree == last_tree);
+  assign s0_state_next[C_RESULT_CASCADE +: 19] = s3_result ? s3_state[C_RESULT_CASCADE +: 19] : s3_record[477 +: 19];
 
-  // retire decision for the next cycle
-  wire [1:0] next_result_group;
-  wire [7:0] next_retire_count;
+  // tree memory request for the next stage 0
+  wire       copy_row;
+  wire       request_next;
+  wire [8:0] request_addr_next;
 
-  assign next_result_group = s0_state_next[C_RESULT_GROUP +: 2];
-  assign next_retire_count = group_retire[8*next_result_group +: 8] + {7'd0, retire_fire & (s0_result_group == next_result_group)};
+  assign copy_row = dispatch & ~start_now & dispatch_zero;
+  assign request_next = started | row_read | (dispatch & ~dispatch_zero);
+  assign request_addr_next = start ? {s3_next_tree, 2'd1} : start_now ? {7'd0, 2'd1} : row_read ? {s3_tree, s3_row} : {dispatch_tree, 2'd0};
+
+  // root words of a tree started at this select: the slot's next tree, or
+  // else tree 0 of the oldest waiting group
+  wire [47:0] start_root;
+  wire        start_zero;
+  wire [44:0] lane_root_words;
+  wire [2:0]  lane_root_offset;
+  reg  [7:0]  root0_threshold;
+  reg         root0_zero;
+
+  assign start_root = group_root[48*waiting_choice +: 48];
+  assign start_zero = first_row[3] & first_row[2];
+  assign lane_root_words = next3 ? root3_words : (start_root[47:3] & ~{{6{start_zero}}, 9'd0, {6{start_zero}}, 9'd0, {6{start_zero}}, 9'd0});
+  assign lane_root_offset = next3 ? root3_offset : start_root[2:0];
+
+  // retire decision and score for the next stage 0
+  // The result's group is decoded at stage 2, so the score and count
+  // selects come from flops. A retire of the same group in this cycle is
+  // forwarded.
+  reg  [3:0]             retire_select;
+  reg  [7:0]             retire_count;
+  reg  [SCORE_WIDTH-1:0] retire_old;
+  wire                   forward;
+  wire                   retire_match;
+  wire [1:0]             retire_group2;
+
+  assign retire_group2 = s2_state[C_RESULT] ? s2_state[C_RESULT_GROUP +: 2] : s2_state[C_GROUP +: 2];
+  assign forward = retire_fire & retire_select[s0_result_group];
+  assign retire_match = forward ? (retire_count + 8'd1 == {1'b0, result_tree_next}) : (retire_count == {1'b0, result_tree_next});
+
+  always @* begin
+    retire_count = 8'd0;
+    retire_old = {SCORE_WIDTH{1'b0}};
+    for (i = 0; i < 4; i = i + 1) begin
+      retire_count = retire_count | (group_retire[8*i +: 8] & {8{retire_select[i]}});
+      retire_old = retire_old | (group_score[SCORE_WIDTH*i +: SCORE_WIDTH] & {SCORE_WIDTH{retire_select[i]}});
+    end
+  end
 
   // stage registers
-  always @(posedge stage_clk[0] or negedge rst_n)
-    if (!rst_n)
-      s1_state <= {STATE_WIDTH{1'b0}};
-    else
-      s1_state <= s1_state_next;
-
-  always @(posedge stage_clk[1] or negedge rst_n)
-    if (!rst_n)
-      s2_state <= {STATE_WIDTH{1'b0}};
-    else
-      s2_state <= s1_state;
-
-  always @(posedge stage_clk[2] or negedge rst_n)
-    if (!rst_n)
-      s3_state <= {STATE_WIDTH{1'b0}};
-    else
-      s3_state <= s2_state;
-
-  always @(posedge stage_clk[3] or negedge rst_n)
-    if (!rst_n)
+  always @(posedge stage_clk or negedge rst_n)
+    if (!rst_n) begin
       s0_state <= {STATE_WIDTH{1'b0}};
-    else
-      s0_state <= s0_state_next;
-
-  always @(posedge stage_clk[0]) begin
-    s1_record[127:0] <= start_now ? first_row : s0_record[127:0];
-    s1_record[495:128] <= s0_record[495:128];
-    s1_load <= row_read | dispatch;
-    s1_load_row <= start_now ? 2'd1 : row_read ? s0_row : 2'd0;
-    s1_load_copy <= ~row_read & ~start_now & (dispatch_tree == 7'd0);
-  end
-
-  always @(posedge stage_clk[1]) begin
-    s2_record <= s1_record;
-    s2_load <= s1_load;
-    s2_load_row <= s1_load_row;
-    s2_load_copy <= s1_load_copy;
-  end
-
-  always @(posedge stage_clk[2]) begin
-    s3_record <= s3_record_next;
-    root3_channel <= root_row[3:0];
-    root3_threshold <= root_row[18:11];
-    root3_column <= root_group_column + {4'd0, root_row[10:8]};
-    root3_slot <= (root_row_sum >= 5'd17) ? root_row_sum - 5'd17 : root_row_sum;
-  end
-
-  always @(posedge stage_clk[3] or negedge rst_n)
-    if (!rst_n)
+      s1_state <= {STATE_WIDTH{1'b0}};
+      s2_state <= {STATE_WIDTH{1'b0}};
+      s3_state <= {STATE_WIDTH{1'b0}};
       s0_retire <= 1'b0;
-    else
-      s0_retire <= s0_state_next[C_RESULT] & (next_retire_count == {1'b0, s0_state_next[C_RESULT_TREE +: 7]});
+      retire_select <= 4'd1;
+      s0_load <= 1'b0;
+      s0_first <= 1'b0;
+      s0_load_row <= 2'd0;
+      s0_load_copy <= 1'b0;
+      s1_load <= 1'b0;
+      s1_load_row <= 2'd0;
+      s1_load_copy <= 1'b0;
+      s2_load <= 1'b0;
+      s2_load_row <= 2'd0;
+      s2_load_copy <= 1'b0;
+      root_load <= 1'b0;
+      next_column2 <= 7'd0;
+      next_slot2 <= 5'd0;
+      tree_request <= 1'b0;
+      tree_request_addr <= 9'd0;
+    end else begin
+      s1_state <= s1_state_next;
+      s2_state <= s1_state;
+      s3_state <= s2_state;
+      s0_state <= s0_state_next;
+      s0_retire <= s0_state_next[C_RESULT] & retire_match;
+      retire_select <= 4'd1 << retire_group2;
+      s0_load <= request_next | copy_row;
+      s0_first <= start_now;
+      s0_load_row <= started ? 2'd1 : row_read ? s3_row : 2'd0;
+      s0_load_copy <= copy_row;
+      s1_load <= s0_load;
+      s1_load_row <= s0_load_row;
+      s1_load_copy <= s0_load_copy;
+      s2_load <= s1_load;
+      s2_load_row <= s1_load_row;
+      s2_load_copy <= s1_load_copy;
+      root_load <= s1_load & ~s1_load_copy & (s1_load_row == 2'd0);
+      next_column2 <= group_column[7*s1_state[C_NEXT_GROUP +: 2] +: 7];
+      next_slot2 <= group_slot[5*s1_state[C_NEXT_GROUP +: 2] +: 5];
+      tree_request <= request_next;
+      tree_request_addr <= request_addr_next;
+    end
 
-  always @(posedge stage_clk[3]) begin
-    s0_record <= s3_record;
-    root0_words <= {root_bank2, root_addr2, root_bank1, root_addr1, root_bank0, root_addr0};
-    root0_offset <= root3_column[2:0];
-    root0_threshold <= root3_threshold;
-    root0_zero <= root3_channel[3] & root3_channel[2];
-  end
+  always @(posedge stage_clk or negedge rst_n)
+    if (!rst_n) begin
+      s0_record <= 496'd0;
+      s1_record <= 496'd0;
+      s2_record <= 496'd0;
+      s3_record <= 496'd0;
+    end else begin
+      s1_record[127:0] <= s0_first ? first_row : s0_record[127:0];
+      s1_record[495:128] <= s0_record[495:128];
+      s2_record[127:0] <= s1_load_copy ? first_row : s1_record[127:0];
+      s2_record[495:128] <= s1_record[495:128];
+      s3_record <= s3_record_next;
+      s0_record <= s3_record;
+    end
 
-  // lanes and bank schedulers
-  wire [6:0]       s1_column;
-  wire [4:0]       s1_slot;
-  wire [LANES-1:0] s0_active;
+  always @(posedge stage_clk or negedge rst_n)
+    if (!rst_n) begin
+      root3_words <= 45'd0;
+      root3_offset <= 3'd0;
+      root3_threshold <= 8'd0;
+      root3_zero <= 1'b0;
+      retire_score <= {SCORE_WIDTH{1'b0}};
+      root0_threshold <= 8'd0;
+      root0_zero <= 1'b0;
+    end else begin
+      root0_threshold <= next3 ? root3_threshold : first_row[18:11];
+      root0_zero <= next3 ? root3_zero : start_zero;
+      root3_words <= {root_bank2 & {6{~root_zero}}, root_addr2, root_bank1 & {6{~root_zero}}, root_addr1, root_bank0 & {6{~root_zero}}, root_addr0};
+      root3_offset <= root_column[2:0];
+      root3_threshold <= root_row[18:11];
+      root3_zero <= root_zero;
+      retire_score <= forward ? new_score : retire_old;
+    end
+
+  // lanes
+  reg  [6:0]       s1_column;
+  reg  [4:0]       s1_slot;
+  wire [LANES-1:0] s2_live;
   wire [LANES-1:0] s3_live;
   wire [LANES-1:0] s3_active;
-  wire [47:0]      start_root;
-  wire [44:0]      lane_root_words;
-  wire [2:0]       lane_root_offset;
-  wire [7:0]       lane_root_threshold;
-  wire             lane_root_zero;
+  reg  [LANES-1:0] s3_next_live;
 
-  assign s1_column = group_column[7*s1_state[C_GROUP +: 2] +: 7];
-  assign s1_slot = group_slot[5*s1_state[C_GROUP +: 2] +: 5];
-  assign s0_active = group_live[LANES*dispatch_group +: LANES];
-  assign s3_live = group_live[LANES*s3_state[C_GROUP +: 2] +: LANES];
-  assign s3_active = group_live[LANES*s3_state[C_NEXT_GROUP +: 2] +: LANES];
+  always @(posedge stage_clk or negedge rst_n)
+    if (!rst_n) begin
+      s1_column <= 7'd0;
+      s1_slot <= 5'd0;
+    end else begin
+      s1_column <= group_column[7*s0_group +: 7];
+      s1_slot <= group_slot[5*s0_group +: 5];
+    end
+  assign s2_live = group_live[LANES*s2_state[C_GROUP +: 2] +: LANES];
+  assign s3_live = group_live[LANES*s3_group +: LANES];
+  always @(posedge stage_clk or negedge rst_n)
+    if (!rst_n)
+      s3_next_live <= {LANES{1'b0}};
+    else
+      s3_next_live <= group_live[LANES*s2_next_group +: LANES];
 
-  // root words for an immediate start
-  assign start_root = group_root[48*dispatch_group +: 48];
-  assign lane_root_words = start_now ? start_root[47:3] : root0_words;
-  assign lane_root_offset = start_now ? start_root[2:0] : root0_offset;
-  assign lane_root_threshold = start_now ? first_row[18:11] : root0_threshold;
-  assign lane_root_zero = start_now ? (first_row[3] & first_row[2]) : root0_zero;
+  assign s3_active = start ? s3_next_live : group_live[LANES*waiting_choice +: LANES];
 
   generate
     for (l = 0; l < LANES; l = l + 1) begin : lane
+      wire [47:0] capture;
+      wire [47:0] select;
+
+      for (g = 0; g < 6; g = g + 1) begin : bank
+        assign capture[8*g +: 8] = capture_bytes[8*LANES*g + 8*l +: 8];
+        assign select[8*g +: 8] = select_bytes[8*LANES*g + 8*l +: 8];
+      end
+
       te_lane #(
         .LANE (l)
       ) u_lane (
@@ -575,138 +793,226 @@ module tree_engine #(
         .scan_en        (scan_en),
         .advance        (advance),
         .s0_busy        (s0_busy),
-        .s0_start       (start_now),
-        .s0_active      (s0_active[l]),
-        .root_words     (lane_root_words),
-        .root_offset    (lane_root_offset),
-        .root_threshold (lane_root_threshold),
-        .root_zero      (lane_root_zero),
+        .root_threshold (root0_threshold),
+        .root_zero      (root0_zero),
+        .grant_valid    (grant_valid),
+        .grant_addr     (grant_addr),
         .s0_need        (lane_s0_need[6*l +: 6]),
         .s0_addr        (lane_s0_addr[9*l +: 9]),
-        .s0_late        (lane_late[l]),
         .s0_leaf        (lane_leaf[12*l +: 12]),
-        .s1_busy        (s1_state[C_BUSY]),
         .s1_record      (s1_record[476:19]),
         .s1_column      (s1_column),
         .s1_slot        (s1_slot),
-        .s1_need        (lane_s1_need[6*l +: 6]),
-        .s1_addr        (lane_s1_addr[9*l +: 9]),
-        .bank_addr      (bank_addr),
-        .bank_data      (rd_data),
+        .capture_bytes  (capture),
+        .s2_live        (s2_live[l]),
+        .s2_block       (s2_state[C_RESULT]),
+        .s1_index       (lane_index[3*l +: 3]),
+        .s1_bank        (lane_bank[6*l +: 6]),
+        .select_bytes   (select),
+        .next_words     (root3_words),
+        .next_offset    (root3_offset),
+        .root_words     (lane_root_words),
+        .root_offset    (lane_root_offset),
+        .s3_next        (s3_next),
+        .s3_next_live   (s3_next_live[l]),
         .s3_live        (s3_live[l]),
         .s3_block       (s3_result),
-        .s3_start       (start),
+        .s3_start       (started),
+        .s3_start_next  (start),
         .s3_active      (s3_active[l]),
-        .s3_done        (lane_done[l])
+        .s3_need        (lane_s3_need[6*l +: 6]),
+        .s3_addr        (lane_s3_addr[9*l +: 9]),
+        .s2_done_ahead  (lane_done[l]),
+        .s2_late_ahead  (lane_late[l])
       );
     end
   endgenerate
 
+  // bank schedulers
   generate
     for (g = 0; g < 6; g = g + 1) begin : bank
       wire [LANES-1:0] older_need;
       wire [LANES-1:0] newer_need;
+      wire [LANES-1:0] lane_select;
 
       for (l = 0; l < LANES; l = l + 1) begin : need
-        assign older_need[l] = lane_s1_need[6*l + g];
-        assign newer_need[l] = lane_s0_need[6*l + g];
+        assign older_need[l] = lane_s0_need[6*l + g];
+        assign newer_need[l] = lane_s3_need[6*l + g];
+        assign lane_select[l] = lane_bank[6*l + g];
       end
 
       te_bank #(
         .LANES (LANES)
       ) u_bank (
-        .older_need (older_need),
-        .older_addr (lane_s1_addr),
-        .newer_need (newer_need),
-        .newer_addr (lane_s0_addr),
-        .read       (bank_read[g]),
-        .addr       (bank_addr[9*g +: 9])
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .advance       (advance),
+        .older_need    (older_need),
+        .older_addr    (lane_s0_addr),
+        .newer_need    (newer_need),
+        .newer_addr    (lane_s3_addr),
+        .read          (bank_read[g]),
+        .addr          (bank_addr[9*g +: 9]),
+        .grant_valid   (grant_valid[g]),
+        .grant_addr    (grant_addr[9*g +: 9]),
+        .read_data     (rd_data[64*g +: 64]),
+        .lane_index    (lane_index),
+        .lane_select   (lane_select),
+        .capture_byte  (capture_bytes[8*LANES*g +: 8*LANES]),
+        .select_byte   (select_bytes[8*LANES*g +: 8*LANES])
       );
     end
   endgenerate
 
-  assign rd_en = bank_read & {6{advance}};
+  // The feature store registers these at the macros for the next cycle.
+  assign rd_en = bank_read;
   assign rd_addr = bank_addr;
 
   // window groups of the current level
+  wire             close_load;
+  reg              entry_ok;
+  reg              entry_ready;
+  reg              entry_last;
+  reg  [4:0]       entry_slot;
+  reg  [LANES-1:0] entry_mask;
+  reg  [47:0]      entry_root;
   reg  [6:0]       window_row;
   reg  [6:0]       window_column;
   reg  [4:0]       row_slot;
   reg  [6:0]       release_row;
+  reg              close_pending;
   wire [4:0]       enter_slot;
   wire [6:0]       windows;
-  wire [6:0]       remaining;
   wire             last_group;
   reg  [LANES-1:0] enter_mask;
   wire             row_ready;
   wire             entering_done;
-  wire [1:0]       free_group;
   wire             enter;
   reg  [3:0]       release_hit;
   wire             release_fire;
 
-  assign enter_slot = (window_row == 7'd0) ? level_base : row_slot;
+  // The entry values are computed for the window position of the next cycle
+  // and registered, so an entry only waits on flops.
+  wire [6:0]       row_next;
+  wire [6:0]       column_next;
+  wire [4:0]       row_slot_next;
+  wire             row_step;
+  wire [6:0]       entry_row;
+  wire [47:0]      enter_root;
+
+  assign row_step = enter & entry_last;
+  // Entry values ignore a close: they are not used for two cycles after one.
+  assign entry_row = row_step ? window_row + 7'd1 : window_row;
+  assign row_next = close_load ? 7'd0 : entry_row;
+  assign column_next = close_load ? 7'd0 : row_step ? 7'd0 : enter ? window_column + GROUP_STEP : window_column;
+  assign row_slot_next = row_step ? ((entry_slot == 5'd16) ? 5'd0 : entry_slot + 5'd1) : row_slot;
+  assign enter_slot = (entry_row == 7'd0) ? level_base : row_slot_next;
   assign windows = level_cols - 7'd7;
-  assign remaining = windows - window_column;
-  assign last_group = (remaining <= GROUP_STEP);
+
+  // remaining windows for each possible next position, from flops
+  wire [6:0]       remaining_stay;
+  wire [6:0]       remaining_step;
+  reg  [LANES-1:0] mask_stay;
+  reg  [LANES-1:0] mask_step;
+  reg  [LANES-1:0] mask_first;
+
+  assign remaining_stay = windows - window_column;
+  assign remaining_step = remaining_stay - GROUP_STEP;
+  assign last_group = row_step ? (windows <= GROUP_STEP) : enter ? (remaining_step <= GROUP_STEP) : (remaining_stay <= GROUP_STEP);
   assign row_ready = (level_written >= window_row + 7'd16) & (~level_ended | (level_fc >= window_row + 7'd16));
   assign entering_done = level_ended & ~row_ready;
   assign free_group = ~group_valid[0] ? 2'd0 : ~group_valid[1] ? 2'd1 : ~group_valid[2] ? 2'd2 : 2'd3;
-  assign enter = level_valid & row_ready & ~(&group_valid);
+
+
+  assign enter = level_valid & ~close_pending & entry_ok & entry_ready & ~(&group_valid);
 
   always @* begin
-    for (i = 0; i < LANES; i = i + 1)
-      enter_mask[i] = (i < remaining);
+    for (i = 0; i < LANES; i = i + 1) begin
+      mask_stay[i] = (i < remaining_stay);
+      mask_step[i] = (i < remaining_step);
+      mask_first[i] = (i < windows);
+    end
+    enter_mask = row_step ? mask_first : enter ? mask_step : mask_stay;
     for (i = 0; i < 4; i = i + 1)
       release_hit[i] = group_valid[i] & (group_row[7*i +: 7] == release_row);
   end
 
   assign release_fire = level_valid & (release_row < window_row) & ~(|release_hit);
+  assign row_release = release_fire;
 
   // root words of tree 0 for the entering group
-  wire [6:0] enter_root_column;
-  wire [4:0] enter_root_sum;
-  wire [4:0] enter_root_slot;
-  wire [3:0] enter_root_word;
-  wire [5:0] enter_bank0;
-  wire [5:0] enter_bank1;
-  wire [5:0] enter_bank2;
-  wire [8:0] enter_addr0;
-  wire [8:0] enter_addr1;
-  wire [8:0] enter_addr2;
-  wire [47:0] enter_root;
+  // Two sets are registered every cycle from flops only: the root words at
+  // the current window position and at the position after an entry. The
+  // allocation takes the set that matches what the last cycle did.
+  function [8:0] row_base;
+    input [4:0] slot;
+    input [3:0] dy;
+    reg   [4:0] sum;
+    begin
+      sum = slot + {1'b0, dy};
+      if (sum >= 5'd17)
+        sum = sum - 5'd17;
+      row_base = sum * 9'd30;
+    end
+  endfunction
 
-  assign enter_root_column = window_column + {4'd0, first_row[10:8]};
-  assign enter_root_sum = enter_slot + {1'b0, first_row[7:4]};
-  assign enter_root_slot = (enter_root_sum >= 5'd17) ? enter_root_sum - 5'd17 : enter_root_sum;
-  assign enter_root_word = enter_root_column[6:3];
+  wire [2:0]  root_dx;
+  wire [3:0]  root_dy;
+  wire [4:0]  slot_step;
+  wire [8:0]  base_here;
+  wire [8:0]  base_after;
+  wire [6:0]  column_here;
+  wire [6:0]  column_after;
+  wire [47:0] root_here;
+  wire [47:0] root_after;
+  reg         entered;
+  reg  [47:0] entry_root_after;
 
-  fs_map u_enter_map0 (
-    .slot (enter_root_slot),
-    .wcol (enter_root_word),
-    .ch   (first_row[3:0]),
-    .bank (enter_bank0),
-    .addr (enter_addr0)
+  assign root_dx = first_row[10:8];
+  assign root_dy = first_row[7:4];
+  assign slot_step = (entry_slot == 5'd16) ? 5'd0 : entry_slot + 5'd1;
+  assign base_here = row_base((window_row == 7'd0) ? level_base : entry_slot, root_dy);
+  assign base_after = entry_last ? row_base(slot_step, root_dy) : base_here;
+  assign column_here = window_column + {4'd0, root_dx};
+  assign column_after = entry_last ? {4'd0, root_dx} : window_column + GROUP_STEP + {4'd0, root_dx};
+
+  te_root u_root_here (
+    .base   (base_here),
+    .column (column_here),
+    .ch     (first_row[3:0]),
+    .root   (root_here)
   );
 
-  fs_map u_enter_map1 (
-    .slot (enter_root_slot),
-    .wcol (enter_root_word + 4'd1),
-    .ch   (first_row[3:0]),
-    .bank (enter_bank1),
-    .addr (enter_addr1)
+  te_root u_root_after (
+    .base   (base_after),
+    .column (column_after),
+    .ch     (first_row[3:0]),
+    .root   (root_after)
   );
 
-  fs_map u_enter_map2 (
-    .slot (enter_root_slot),
-    .wcol (enter_root_word + 4'd2),
-    .ch   (first_row[3:0]),
-    .bank (enter_bank2),
-    .addr (enter_addr2)
-  );
+  assign enter_root = entered ? entry_root_after : entry_root;
 
-  assign enter_root = {enter_bank2, enter_addr2, enter_bank1, enter_addr1, enter_bank0, enter_addr0, enter_root_column[2:0]};
-  assign row_release = release_fire;
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      entry_ok <= 1'b0;
+      entry_ready <= 1'b0;
+      entry_last <= 1'b0;
+      entry_slot <= 5'd0;
+      entry_mask <= {LANES{1'b0}};
+      entry_root <= 48'd0;
+      entry_root_after <= 48'd0;
+      entered <= 1'b0;
+    end else begin
+      entry_ok <= ~close_load & ~close_pending;
+      entry_ready <= (level_written >= entry_row + 7'd16) & (~level_ended | (level_fc >= entry_row + 7'd16));
+      entry_last <= last_group;
+      entry_slot <= enter_slot;
+      entry_mask <= enter_mask;
+      entry_root <= root_here;
+      entry_root_after <= root_after;
+      entered <= enter;
+    end
 
   // output buffer and record register
   reg  [LANES-1:0] buffer_mask;
@@ -720,10 +1026,15 @@ module tree_engine #(
   reg              out_valid;
   reg              out_close;
   reg  [47:0]      out_data;
+  reg              skid_valid;
+  reg              skid_close;
+  reg  [47:0]      skid_data;
   wire             out_free;
+  wire             head_take;
+  wire             push;
+  wire [47:0]      push_data;
   wire             drain;
   wire             close_ok;
-  wire             close_load;
   reg  [12:0]      detection_count;
   reg  [26:0]      busy_count;
   wire             engine_busy;
@@ -744,12 +1055,20 @@ module tree_engine #(
     end
   end
 
-  assign out_free = ~out_valid | er_ready;
+  // A second record register takes the load decision off det_queue's ready.
+  assign out_free = ~skid_valid;
+  assign head_take = ~out_valid | er_ready;
   assign drain = out_free & (|buffer_mask);
   assign buffer_left = buffer_mask & (buffer_ahead | {LANES{~drain}});
-  assign close_ok = level_valid & entering_done & ~(|group_valid) & (release_row == window_row) & ~(|buffer_mask);
-  assign close_load = out_free & close_ok;
-  assign level_close = close_load;
+  // Once a level is ready to close it stays so, so the test is registered.
+  reg close_ready;
+
+  assign close_ok = level_valid & ~close_pending & entering_done & ~(|group_valid) & (release_row == window_row);
+  assign close_load = out_free & close_ready & ~(|buffer_mask);
+  assign push = drain | close_load;
+  assign push_data = drain ? {3'd0, level_number, detection_x, buffer_row, 2'b00, {3{buffer_pick[18]}}, buffer_pick} :
+                             {level_cut ? 3'd2 : 3'd1, level_number, detection_count, busy_count};
+  assign level_close = close_pending;
   assign detection_x = {buffer_column + {3'd0, buffer_lane}, 2'b00};
 
   clock_gate u_buffer_gate (
@@ -759,11 +1078,16 @@ module tree_engine #(
     .gclk    (buffer_clk)
   );
 
-  always @(posedge buffer_clk) begin
-    buffer_score <= check_score;
-    buffer_column <= group_column[7*check_group +: 7];
-    buffer_row <= group_row[7*check_group +: 7];
-  end
+  always @(posedge buffer_clk or negedge rst_n)
+    if (!rst_n) begin
+      buffer_score <= {SCORE_WIDTH{1'b0}};
+      buffer_column <= 7'd0;
+      buffer_row <= 7'd0;
+    end else begin
+      buffer_score <= check_score;
+      buffer_column <= group_column[7*check_group +: 7];
+      buffer_row <= group_row[7*check_group +: 7];
+    end
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -776,21 +1100,28 @@ module tree_engine #(
       out_valid <= 1'b0;
       out_close <= 1'b0;
       out_data <= 48'd0;
-      detection_count <= 13'd0;
-    end else if (drain) begin
-      out_valid <= 1'b1;
-      out_close <= 1'b0;
-      out_data <= {3'd0, level_number, detection_x, buffer_row, 2'b00, {3{buffer_pick[18]}}, buffer_pick};
-      detection_count <= detection_count + 13'd1;
-    end else if (close_load) begin
-      out_valid <= 1'b1;
-      out_close <= 1'b1;
-      out_data <= {level_cut ? 3'd2 : 3'd1, level_number, detection_count, busy_count};
-      detection_count <= 13'd0;
-    end else if (er_ready) begin
-      out_valid <= 1'b0;
-      out_close <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_close <= 1'b0;
+      skid_data <= 48'd0;
+    end else if (head_take) begin
+      out_valid <= skid_valid | push;
+      out_close <= skid_valid ? skid_close : close_load;
+      out_data <= skid_valid ? skid_data : push_data;
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+      skid_close <= close_load;
+      skid_data <= push_data;
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      detection_count <= 13'd0;
+    else if (drain)
+      detection_count <= detection_count + 13'd1;
+    else if (close_load)
+      detection_count <= 13'd0;
   end
 
   assign er_valid = out_valid;
@@ -803,13 +1134,22 @@ module tree_engine #(
   assign next_last = stall ? (s0_result & s0_result_last) : (s0_state_next[C_RESULT] & s0_state_next[C_RESULT_LAST]);
   assign engine_busy = s0_busy | s1_state[C_BUSY] | s2_state[C_BUSY] | s3_busy | s0_result | s1_state[C_RESULT] | s2_state[C_RESULT] | s3_result | s0_next | s1_state[C_NEXT] | s2_state[C_NEXT] | s3_next;
 
+  wire stall_next;
+  reg  busy_tick;
+
+  assign stall_next = next_last & ((|buffer_left) | last_fire | check_last_fire);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b0;
+      advance <= 1'b1;
+      busy_tick <= 1'b0;
       busy_count <= 27'd0;
     end else begin
-      stall <= next_last & ((|buffer_left) | last_fire | check_last_fire);
-      busy_count <= busy_count + {26'd0, engine_busy & advance};
+      stall <= stall_next;
+      advance <= ~stall_next;
+      busy_tick <= engine_busy & advance;
+      busy_count <= busy_count + {26'd0, busy_tick};
     end
   end
 
@@ -820,34 +1160,35 @@ module tree_engine #(
       window_column <= 7'd0;
       row_slot <= 5'd0;
       release_row <= 7'd0;
-    end else if (close_load) begin
-      window_row <= 7'd0;
-      window_column <= 7'd0;
-      release_row <= 7'd0;
+      close_pending <= 1'b0;
+      close_ready <= 1'b0;
     end else begin
-      if (enter & last_group) begin
-        window_row <= window_row + 7'd1;
-        window_column <= 7'd0;
-        row_slot <= (enter_slot == 5'd16) ? 5'd0 : enter_slot + 5'd1;
-      end else if (enter) begin
-        window_column <= window_column + GROUP_STEP;
-      end
-      if (release_fire)
+      close_pending <= close_load;
+      close_ready <= close_ok & ~close_load;
+      window_row <= row_next;
+      window_column <= column_next;
+      row_slot <= row_slot_next;
+      if (close_load)
+        release_row <= 7'd0;
+      else if (release_fire)
         release_row <= release_row + 7'd1;
     end
   end
 
-  // age order of the groups
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_older <= 16'd0;
-    end else if (enter) begin
-      for (i = 0; i < 4; i = i + 1) begin
-        group_older[4*free_group+i] <= 1'b0;
-        group_older[4*i+{30'd0, free_group}] <= (i[1:0] != free_group);
+  // age order of the groups, bit 4j+i set when group j entered before group i
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : age
+      for (l = 0; l < 4; l = l + 1) begin : pair
+        always @(posedge clk or negedge rst_n)
+          if (!rst_n)
+            group_older[4*g+l] <= 1'b0;
+          else if (enter & (free_group == l))
+            group_older[4*g+l] <= (g != l);
+          else if (enter & (free_group == g))
+            group_older[4*g+l] <= 1'b0;
       end
     end
-  end
+  endgenerate
 
   // group table entries
   generate
@@ -857,49 +1198,105 @@ module tree_engine #(
       wire check_hit;
       wire dispatch_hit;
       wire entry_clk;
+      wire place_clk;
+      wire score_clk;
 
       assign alloc_hit = enter & (free_group == g);
       assign retire_hit = retire_fire & (s0_result_group == g);
-      assign check_hit = check_ok & (check_group == g);
+      assign check_hit = check_ok & check_select[g];
       assign dispatch_hit = dispatch_fire & (dispatch_group == g);
 
       clock_gate u_gate (
         .clk     (clk),
-        .en      (alloc_hit | retire_hit | check_hit | dispatch_hit),
+        .en      (alloc_hit | check_hit),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
 
+      clock_gate u_place_gate (
+        .clk     (clk),
+        .en      (alloc_hit),
+        .scan_en (scan_en),
+        .gclk    (place_clk)
+      );
+
+      // A new group's score is cleared in the cycle after its allocation,
+      // well before its first retire.
+      reg fresh;
+
+      always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          fresh <= 1'b0;
+        else
+          fresh <= alloc_hit;
+
+      clock_gate u_score_gate (
+        .clk     (clk),
+        .en      (fresh | retire_hit),
+        .scan_en (scan_en),
+        .gclk    (score_clk)
+      );
+
       reg               valid;
       reg               tag;
+      reg  [LANES-1:0]  live;
       reg  [6:0]        column;
       reg  [6:0]        row;
       reg  [4:0]        slot;
-      reg  [LANES-1:0]  live;
+      reg  [47:0]       root;
       reg  [SCORE_WIDTH-1:0] score;
       reg  [7:0]        issue;
       reg  [7:0]        retired;
-      reg  [47:0]       root;
+      reg               waiting_flag;
+      reg               left_flag;
 
       always @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
           valid <= 1'b0;
           tag <= 1'b0;
+          live <= {LANES{1'b0}};
         end else begin
           valid <= alloc_hit | (valid & ~(check_hit & retire_exit));
           tag <= alloc_hit ? ~tag : tag;
+          live <= alloc_hit ? entry_mask : new_live;
         end
       end
 
-      always @(posedge entry_clk) begin
-        column <= alloc_hit ? window_column : column;
-        row <= alloc_hit ? window_row : row;
-        slot <= alloc_hit ? enter_slot : slot;
-        live <= alloc_hit ? enter_mask : check_hit ? new_live : live;
-        score <= alloc_hit ? {SCORE_WIDTH{1'b0}} : retire_hit ? new_score : score;
-        issue <= alloc_hit ? 8'd0 : issue + {7'd0, dispatch_hit};
-        retired <= alloc_hit ? 8'd0 : retired + {7'd0, retire_hit};
-        root <= alloc_hit ? enter_root : root;
+      always @(posedge place_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          column <= 7'd0;
+          row <= 7'd0;
+          slot <= 5'd0;
+          root <= 48'd0;
+        end else begin
+          column <= window_column;
+          row <= window_row;
+          slot <= entry_slot;
+          root <= enter_root;
+        end
+      end
+
+      always @(posedge score_clk or negedge rst_n) begin
+        if (!rst_n)
+          score <= {SCORE_WIDTH{1'b0}};
+        else
+          score <= fresh ? {SCORE_WIDTH{1'b0}} : new_score;
+      end
+
+      // Tree 0 still to issue, and any tree still to issue, kept as flags so
+      // that dispatch needs no compare.
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          issue <= 8'd0;
+          retired <= 8'd0;
+          waiting_flag <= 1'b0;
+          left_flag <= 1'b0;
+        end else begin
+          issue <= alloc_hit ? 8'd0 : issue + {7'd0, dispatch_hit};
+          retired <= alloc_hit ? 8'd0 : retired + {7'd0, retire_hit};
+          waiting_flag <= alloc_hit | (waiting_flag & ~dispatch_hit);
+          left_flag <= alloc_hit | (left_flag & ~(dispatch_hit & (issue[6:0] == last_tree)));
+        end
       end
 
       assign group_valid[g] = valid;
@@ -910,6 +1307,8 @@ module tree_engine #(
       assign group_live[LANES*g +: LANES] = live;
       assign group_score[SCORE_WIDTH*g +: SCORE_WIDTH] = score;
       assign group_issue[8*g +: 8] = issue;
+      assign group_waiting[g] = waiting_flag;
+      assign group_left[g] = left_flag;
       assign group_retire[8*g +: 8] = retired;
       assign group_root[48*g +: 48] = root;
     end
