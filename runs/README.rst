@@ -33,5 +33,14 @@ Each run that decided something has a record in this folder. The table gives the
      - -
      - -
      - 1.77
+   * - tree_engine_requests (LANES = 6)
+     - 1ceab43
+     - detailed placement, ideal clocks, no repair
+     - -5.45
+     - -1930
+     - -0.555
+     - -
+     - -
+     - 1.60
 
-Records: synth_first.rst, place_first.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).
