@@ -128,3 +128,50 @@ Cases of the second reading
      - medium
      - The score is the 19-bit running score, sign-extended to 22 bits.
      - Bench runs malformed and workload (every record decoded, stray-word records never read as detections).
+
+Review of the architecture changes
+----------------------------------
+
+Four changes against the plan were reviewed in the same way from the statement of work and the specification: four shared adder trees for the twelve filters, two luminance rows in line_ram, registered bank requests in the tree engine, and LANES = 6 with its bank map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The statement of work asks for five cycles per tree for eight windows. At LANES = 6 the pipeline alone gives 4.0 cycles per tree for six windows, which is 5.33 for eight, so no 6-lane schedule meets a literal reading.
+     - high
+     - The limit is read per group of LANES windows, because the statement of work lets tree throughput scale with the lane count. tree_cycles is defined that way under Tree cycles, and the README gives the figure for eight windows as well.
+     - Bench run workload (FIGURE tree_cycles). The reading stays open until the limit's owner confirms it.
+   * - R2
+     - The Tree engine section stated LANES = 8, so a model built from it forms groups at columns 0, 8 and 16 and scales tree_cycles by 8/6.
+     - medium
+     - The section states LANES = 6.
+     - Bench run workload, whose cases are generated for the LANES of the RTL.
+   * - R3
+     - Six lanes at level 3 all read bank 2, so four of them replay. The text let the slot start its next tree in the same pass, and let a slot whose result waits take a new tree at every repeated select.
+     - medium
+     - A slot dispatches once per tree. The next tree's row 0 is held while lanes replay level 3 or the result waits, and the tree starts in the pass after every lane is done.
+     - Bench run conflicts (8 words in one bank at level 3). Schedule model assertions.
+   * - R4
+     - A tree that starts one cycle after an earlier tree of its group that replays twice retires 24 cycles after its first read, and a stall from a full detection buffer delays every tree in flight.
+     - low
+     - The 20-cycle latency excludes stall cycles and replays of the tree itself or of an earlier tree of its group.
+     - Bench runs conflicts and backpressure.
+   * - R5
+     - At a change from 480x288 to 32x64, a new level held for the 381-cycle read-back of the old level's last row would let about 110 pixels arrive, more than the FIFO and pipeline hold.
+     - medium
+     - Only the level-start token to the feature store is held. The new level's first cell row is taken and written to row_ram behind the read-back column by column, so the channel unit does not wait.
+     - Bench run pixel_rate (480x288 to 32x64 with pix_ready held high).
+   * - R6
+     - The luminance word of row y and that of row y - 2 share an address. A write of row y ahead of the read of row y - 2 would give the gradient L(y) - L(y).
+     - low
+     - Within one word operation the read of row y - 2 is issued before the write of row y to the same address.
+     - Bench runs backpressure and pixel_rate (channel unit stalled mid-row, every record compared).
+
+The review found no fault in the filter arithmetic, the line_ram word count and access budget (89 to 92% of the cycles at widths 32 to 480), or the bank map (every bank holds 510 words, and any three consecutive words of a channel row lie in three different banks).
