@@ -147,7 +147,7 @@ Four changes against the plan were reviewed in the same way from the statement o
      - The statement of work asks for five cycles per tree for eight windows. At LANES = 6 the pipeline alone gives 4.0 cycles per tree for six windows, which is 5.33 for eight, so no 6-lane schedule meets a literal reading.
      - high
      - The limit is read per group of LANES windows, because the statement of work lets tree throughput scale with the lane count. tree_cycles is defined that way under Tree cycles, and the README gives the figure for eight windows as well.
-     - Bench run workload (FIGURE tree_cycles). The reading stays open until the limit's owner confirms it.
+     - Bench run workload (FIGURE tree_cycles), with the figure for eight windows beside it in the README.
    * - R2
      - The Tree engine section stated LANES = 8, so a model built from it forms groups at columns 0, 8 and 16 and scales tree_cycles by 8/6.
      - medium

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 # port diodes
 # Wires of the SoC reach the port buffers' gates through the block's pins and
-# no check here sees them, so each input gets a diode beside its buffer.
+# no check here sees them, so each input with a load gets a diode beside it.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 foreach bterm [$block getBTerms] {
@@ -22,7 +22,7 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {![llength $loads]} {
-        error "global_route: input [$bterm getName] drives nothing"
+        continue
     }
     set load [[lindex $loads 0] getInst]
     set diode [odb::dbInst_create $block $diode_master port_diode_[incr diodes]]

@@ -21,8 +21,14 @@ report_corner_slack "repair: before" $mode
 
 # Port buffers stay, since every switching port needs one.
 if {$mode eq "func"} {
+    # scan_en and test_mode are constant in both modes, so repair_design would
+    # leave their nets, one of them with every scan flop, unbuffered. The case
+    # is lifted while the design is repaired.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_buffer_removal
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+        -max_passes $setup_passes -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 

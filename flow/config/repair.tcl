@@ -1,6 +1,9 @@
 # setup
+# Each pass visits every failing endpoint once. A pass took 13 minutes on an
+# RTL that missed by 10 ns; SETUP_PASSES shortens a trial run.
 set setup_margin 0.05
 set repair_tns_percent 100
+set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 10}]
 
 # hold
 # The margin covers the step from placement estimates to extracted wires.
