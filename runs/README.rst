@@ -42,5 +42,14 @@ Each run that decided something has a record in this folder. The table gives the
      - -
      - -
      - 1.60
+   * - synth_mapping (LANES = 6)
+     - 1ceab43, &nf mapping
+     - detailed placement, ideal clocks, no repair
+     - -4.30
+     - -574
+     - -0.520
+     - -
+     - -
+     - 1.64
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).
