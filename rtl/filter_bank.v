@@ -99,7 +99,7 @@ module filter_bank (
   assign last_phase = (job == JOB_NORMAL) ? (phase == 3'd4) : ((job == JOB_EXTRA) | (job == JOB_FLUSH)) ? (phase == 3'd2) : (job == JOB_FIRST) ? (phase == 3'd1) : 1'b1;
   assign free = ~busy | last_phase;
 
-  // Choice of the next job. A result lands in the output lanes seven to nine cycles after its job
+  // Choice of the next job. A result lands in the output lanes eight to ten cycles after its job
   // starts, so a job that opens a new group of eight columns, or sends a token, starts only while at
   // most one group or token is queued for the output.
   wire is_cell;
@@ -398,11 +398,11 @@ module filter_bank (
     end
   end
 
-  // job tags, window five cycles after the start and results seven to nine
+  // job tags, window five cycles after the start and results eight to ten
   localparam TAG_BITS = 11;
 
   wire [TAG_BITS-1:0] tag_in;
-  reg  [TAG_BITS-1:0] tag [1:9];
+  reg  [TAG_BITS-1:0] tag [1:10];
   wire                tag_arith;
   wire                tag_first;
   wire                tag_slot;
@@ -437,7 +437,7 @@ module filter_bank (
   assign tag_row = out_row;
   assign tag_token = take_extra_start ? start_token : take_start ? cu_data[18:0] : take_extra_end ? {4'd0, extra_count, 7'd0, extra_cut} : {4'd0, filtered, 7'd0, cu_data[0]};
   assign tag_info = (tag_kind == KIND_CELL) ? {4'd0, tag_row, tag_last, tag_out_col} : tag_token;
-  assign closing = tag_output & ((tag_kind != KIND_CELL) | tag_last | (tag_out_col[2:0] == 3'd7));
+  assign closing = tag_output & ((tag_kind != KIND_CELL) | tag_last | (arith_col[2:0] == 3'd0));
   assign tag_lane = tag_out_col[2:0];
   assign tag_in = {closing, tag_lane, tag_output, tag_all_zero, tag_bottom_zero, tag_top_zero, tag_slot, tag_first, tag_arith & start_job};
 
@@ -445,12 +445,12 @@ module filter_bank (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (s = 1; s <= 9; s = s + 1) begin
+      for (s = 1; s <= 10; s = s + 1) begin
         tag[s] <= {TAG_BITS{1'b0}};
       end
     end else begin
       tag[1] <= start_job ? tag_in : {TAG_BITS{1'b0}};
-      for (s = 2; s <= 9; s = s + 1) begin
+      for (s = 2; s <= 10; s = s + 1) begin
         tag[s] <= tag[s-1];
       end
     end
@@ -462,14 +462,7 @@ module filter_bank (
   reg  [79:0] window_top;
   reg  [79:0] window_middle;
   reg  [79:0] window_bottom;
-  reg  [2:0]  window_zero;
   wire        gclk_window;
-  wire        tree_step;
-  wire [1:0]  tree_pass;
-  wire        tree_first;
-  wire [1:0]  result_pass;
-  wire [TAG_BITS-1:0] result_tag;
-  wire [31:0] results;
 
   assign arith_slot = tag[5][2];
 
@@ -485,20 +478,28 @@ module filter_bank (
       window_top <= 0;
       window_middle <= 0;
       window_bottom <= 0;
-      window_zero <= 0;
     end else begin
       window_top <= {arith_slot ? read_2[31:16] : read_2[15:0], read_0};
       window_middle <= {arith_slot ? read_2[15:0] : read_2[31:16], read_1};
       window_bottom <= job_cell;
-      window_zero <= {tag[5][4] | tag[5][5], tag[5][5], tag[5][3] | tag[5][5]};
     end
   end
 
-  assign tree_step = tag[6][0] | tag[7][0] | tag[8][0];
-  assign tree_pass = tag[6][0] ? 2'd0 : tag[7][0] ? 2'd1 : 2'd2;
-  assign tree_first = tag[6][0] ? tag[6][1] : tag[7][0] ? tag[7][1] : tag[8][1];
-  assign result_pass = tag[7][0] ? 2'd0 : tag[8][0] ? 2'd1 : 2'd2;
-  assign result_tag = tag[7][0] ? tag[7] : tag[8][0] ? tag[8] : tag[9];
+  // pass control for the trees, one cycle ahead of their select stage
+  wire [TAG_BITS-1:0] issue_tag;
+  wire                issue;
+  wire [1:0]          issue_pass;
+  wire [2:0]          issue_zero;
+  wire [1:0]          result_pass;
+  wire [TAG_BITS-1:0] result_tag;
+  wire [31:0]         results;
+
+  assign issue = tag[5][0] | tag[6][0] | tag[7][0];
+  assign issue_pass = tag[5][0] ? 2'd0 : tag[6][0] ? 2'd1 : 2'd2;
+  assign issue_tag = tag[5][0] ? tag[5] : tag[6][0] ? tag[6] : tag[7];
+  assign issue_zero = {issue_tag[4] | issue_tag[5], issue_tag[5], issue_tag[3] | issue_tag[5]};
+  assign result_pass = tag[8][0] ? 2'd0 : tag[9][0] ? 2'd1 : 2'd2;
+  assign result_tag = tag[8][0] ? tag[8] : tag[9][0] ? tag[9] : tag[10];
 
   generate
     for (f = 0; f < 4; f = f + 1) begin : g_tree
@@ -517,14 +518,13 @@ module filter_bank (
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
-        .step        (tree_step),
-        .pass        (tree_pass),
-        .first       (tree_first),
-        .result_pass (result_pass),
+        .issue       (issue),
+        .issue_pass  (issue_pass),
+        .issue_first (issue_tag[1]),
+        .issue_zero  (issue_zero),
         .top         (window_top),
         .middle      (window_middle),
         .bottom      (window_bottom),
-        .zero        (window_zero),
         .channels    (channels),
         .weights     (weights),
         .shifts      (shifts),
@@ -538,14 +538,14 @@ module filter_bank (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .land       ((tag[7][0] | tag[8][0] | tag[9][0]) & result_tag[6]),
+    .land       ((tag[8][0] | tag[9][0] | tag[10][0]) & result_tag[6]),
     .land_pass  (result_pass),
     .land_lane  (result_tag[9:7]),
     .land_bytes (results),
     .push       (closing),
     .push_kind  (tag_kind),
     .push_info  (tag_info),
-    .close      (tag[9][10]),
+    .close      (tag[10][10]),
     .room       (room),
     .fb_valid   (fb_valid),
     .fb_ready   (fb_ready),
