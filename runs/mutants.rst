@@ -1,32 +1,75 @@
 Mutants
 =======
 
-``signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage`` at the default draw and with ``--seed 2`` and ``--seed 3``, after the bench gained a check of pix_ready's release after a core reset and level changes that catch a lost row_ram write in the filter bank. All three runs pass the bars (bench_tree_cycles 4.68 in each).
+``signoff run signoff/harmonium.toml --only lock,design,bench,mutants`` at the default draw and with ``--seed 2`` and ``--seed 3``, after the tree engine moved to registered bank requests. Before this record the default draw failed the bar with 24 of 30 caught.
+
+The bench then gained two cases and one check:
+
+* ``conflicts`` scores two wide levels with 24 trees that bin every filtered channel in steps of 4, while the first rows of a narrow level are written behind them and det_ready stalls fill the detection queue, and then sends a tree-count packet and one more level.
+* ``pixel_rate`` scores 200x64 then 40x64 with 80 trees that read channels 0 to 4 at every dy, so that the narrow level's first cells wait for the read-back of the wide level.
+* Every run requires det_valid low at the first clk_core edge of a core reset that began before that edge.
+
+The ten runs now simulate 14.5 ms (13.7 ms before). Sign-off's bench check reported 40 to 43 s for all runs in the three runs below, on a machine with a load average of 10 to 12, against 41 s before the change under the same load. Scaled by simulated time, the 27 s measured earlier on a quiet machine become about 29 s, but the machine was never quiet during this work, so that figure was not measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Caught, all
-     - Caught, control
-     - Survivors
+     - Caught, all, before
+     - Caught, all, after
+     - Caught, control, after
+     - Survivors after
    * - default
-     - 28 of 30
-     - 19 of 20
-     - 2, 30, 103
-   * - seed 2
+     - 24 of 30
      - 26 of 30
-     - 19 of 20
-     - 7, 17, 25, 29, 100
+     - 20 of 20
+     - 3, 4, 13, 25
+   * - seed 2
+     - 24 of 30
+     - 26 of 30
+     - 18 of 20
+     - 7, 15, 20, 27, 101, 107
    * - seed 3
      - 28 of 30
+     - 29 of 30
      - 19 of 20
-     - 20, 28, 107
+     - 31, 97
 
-Survivors of the default draw:
+The seeds' "before" runs already had the write-queue case of ``conflicts``, without its det_ready stalls. All three draws pass the bars. Survivor 28 of the default draw (``u_tree_engine.group[3].fresh`` never reset) was proved equivalent by the tool in the run after the change and replaced.
 
-* 2, ``u_filter_bank.flush_row[5]`` stuck at 1. Taken as equivalent. flush_row only reaches the row field of the filter bank's output words, which the feature store never reads, and fb_data outside a valid word. A copy of the RTL with that field scrambled every cycle passed all runs. No proof was run.
-* 30, ``u_channel_unit.u_luv.g_div[3].sat_v_q`` stuck at 0. Equivalent: the saturation acts only when X = Y = Z = 0, where L = 0 and V = 136 whatever pv is. An exhaustive run over all 2^24 colours found the 7 saturating inputs, all with V unchanged.
-* 103, ``u_feature_store.free_pick`` ignoring ``queue_valid[0]``. Still a survivor. It stores a filter word twice in the write queue, and both copies write the same data to the same address, so only the queue's occupancy and hence timing change. 18 pixel-rate cases with heavy bank load showed no difference at the ports.
+Default draw
+------------
 
-The survivors of seeds 2 and 3 have no new test yet, and seed 2 meets the bar with no margin. Survivor 95 of the default draw (a lost row_ram write at a level change) is caught only by level widths that line up two internal timings, so it must be checked again after an RTL change to the filter bank.
+* 3, bit 6 of lane 4's address mask for bank 2 inverted in the served test of its root word. The lane then compares its root address with bank 2's granted address bit 6 ORed in (root in another bank), or with that bit removed (root in bank 2). A wrong "not served" only sends the root to the second read, so it costs time. A wrong "served" needs the root's bank to read the address exactly 64 below the root's, for another request in the same cycle, while bank 2 reads an address with bit 6 set (or bank 2 to read the address 64 above). A copy of the RTL with this change, run on 30 random classifiers built for such collisions, never met the condition. No test at the ports reaches it without depending on the feature store's address map and on the slot timing. Still a survivor.
+* 4, ``u_filter_bank.flush_row[5]`` stuck at 1. Equivalent. flush_row only reaches bits 14:8 of the info field of a column group in fb_output. That field leaves as fb_row, which the feature store declares and never reads, and as fb_data in the idle state, where fb_valid is low. fb_output enters its token state only for a start or end token, whose info comes from the token and not from the row, and the feature store takes fb_data only on a transfer. No proof was run by the tool, which gives up on this cone.
+* 13, bank 4's newer-slot arbiter always takes lane 2's address at the node of lanes 2 and 3. When lane 3 asks the bank and lanes 0 to 2 do not, the bank reads lane 2's current address instead. Every lane compares its own address with the address actually read, so lane 3 is served in the second read or replays, and no wrong byte is used. Only the busy-cycle count and the timing of records change, which the interface leaves free (tree_cycles is a figure, not a check). Still a survivor.
+* 25, group 2's waiting flag cleared on a cycle without a dispatch to it and kept on a dispatch. Without a dispatch in the cycle after the allocation, tree 0 only loses its priority and is later issued from the tree memory like any other tree, which changes timing only. The records change only when group 2 receives tree 0 and tree 1 in the two cycles after its allocation and a third slot is free in the next cycle, so that tree 0 starts twice. The second dispatch needs every older group to have issued all of its trees. About 100 probe configurations (2 to 8 trees, cascades at tree 0, det_ready stalls, widths 36 to 480) never produced it. Still a survivor.
+* 9, a write-queue entry's data bit (``u_feature_store.entry[2].data[10]``), is now caught by ``conflicts``. Entry 2 is only used when two filter words already wait, which happens when a narrow level's first rows are written while every window of the wide level reads the banks.
+
+Seed 2
+------
+
+* 18, line_ram read register 0 also loaded after a sums write. It corrupts the old sums when the last row of a cell waits for the output register, as at a level change while the filter bank reads back the previous level. Caught by ``pixel_rate``, whose new case reads channels 0 to 4 at every row.
+* 26, ``u_tree_engine.skid_close`` stuck at 1. A detection that passes the skid register also signals a closed level, so the stream parser's count of open levels goes wrong and the next configuration header is held forever. Caught by ``conflicts``, where det_ready stalls fill the skid register and a tree-count packet follows.
+* 7, ``u_det_queue.pop`` removed from ``out_free``. The output register takes the next stored record one cycle late, so det_valid falls for one cycle between stored records. Order and content stay the same, and the interface sets no rate for the detection stream. Still a survivor.
+* 15, ``u_tree_engine.bank[3].u_bank.grant_addr`` never reset. Equivalent. A lane reads bank 3's granted address only when its own request is for bank 3 and bank 3's grant_valid is set, and grant_valid (which is reset) and grant_addr are loaded at the same edge of the same gated clock.
+* 20, bank_ram5 read-enabled during writes. The macro then writes through to its output, which matters only when the engine stalls with a read of bank 5 still to be registered and a filter word is written to bank 5 during the stall. A probe with long det_ready stalls caught the same change on bank 3 (survivor 107 of the control draw), but not on bank 5. Still a survivor.
+* 27, ``~done3`` stuck at 1 in lane 1's step. A done lane whose last request read a zero channel now steps through the tree. It makes no bank request while done, its node and request are replaced when it next starts a tree, and its leaf is only taken by a lane that is not done. Taken as equivalent, without a proof.
+* 101 and 107 (control). 101 hands words without cells on to the sums stage, which drops them itself. 107 is survivor 20 on bank 3.
+
+Seed 3
+------
+
+* 20, ``u_core_reset.stage2`` never reset. The core's internal reset then asserts at the next clk_core edge instead of at once, so a record offered when rst_core_n falls is still valid at that edge and would transfer in reset. Caught by the new det_valid check, first in ``reset_sweep`` with seed 2.
+* 31, ``next_ok`` stuck at 1 in stage 0's test of a slot's next tree. A next tree of a group that has left is then dropped at stage 3 instead, whose own registered test is unchanged. In between, its lanes ask the bank for the abandoned root, which changes bank timing and the busy-cycle count only. Still a survivor.
+* 97 (control), ``own_oldest`` inverted. It changes which group a free slot serves first, and trees still retire in order, so only timing changes.
+
+After the filter bank's registered selects
+------------------------------------------
+
+The default draw was run once more on the RTL with the filter bank's per-tree selects registered a cycle early. The bench passed (49 s for all runs at a load average of 13), and the mutants check failed with 25 of 30 caught. The survivors are 3, 4 and 25 as above, 14 (survivor 13 above, renumbered) and one new draw.
+
+* 10, ``add_step`` stuck at 1 in the state enable of filter 0 of fb_tree 1. Equivalent. The enable then also fires in cycles without a step while add_pass is 0. add_pass only changes on a step, every job steps through passes 0, 1 and 2 in consecutive cycles, so after any job add_pass is 2, and before the first job after a reset the extra loads write the reset value 0 again (all column sums and partial sums are still 0).
+
+With 4 and 10 counted as equivalent, that draw reaches 25 of 28.
+

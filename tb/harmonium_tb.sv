@@ -136,6 +136,7 @@ module harmonium_tb;
     int  cycles_since_reset;
     logic [26:0] busy_floor;
     bit  core_reset_since_edge;
+    real core_fall_time;
     real core_rise_time;
     int  core_edges_after_rise;
     real core_left_time;
@@ -430,6 +431,10 @@ module harmonium_tb;
                 if (det_valid_sampled && core_edges_in_reset >= 2) begin
                     fail("det_valid high during the core reset");
                 end
+                // The core reset asserts asynchronously, so a record offered at the first edge would transfer in reset.
+                if (det_valid_sampled && core_edges_in_reset == 1 && last_core_edge - core_fall_time >= 0.001) begin
+                    fail("det_valid still high at the first clk_core edge of the core reset");
+                end
                 det_pending = 1'b0;
             end else begin
                 core_edges_in_reset = 0;
@@ -565,6 +570,7 @@ module harmonium_tb;
         #(reset_time - $realtime);
         if (reset_argument[1]) begin
             rst_core_n = 1'b0;
+            core_fall_time = $realtime;
             core_reset_since_edge = 1'b1;
             pass_barrier();
         end
@@ -686,6 +692,7 @@ module harmonium_tb;
         busy_floor = 27'd0;
         core_reset_since_edge = 1'b1;
         core_rise_time = 0.0;
+        core_fall_time = 0.0;
         last_core_edge = -1.0;
         core_edges_after_rise = 0;
         core_left_time = 0.0;

@@ -409,6 +409,24 @@ def row_zero_classifier():
     return hm.Classifier(filters, trees)
 
 
+def cell_classifier():
+    """Halved identity filters on channels 0 to 4 read by quantizers at every dy and at spread dx, so that a
+    changed value of L, U, V, M or the first orientation bin in any cell row changes a window's score."""
+    centre = (0, 0, 0, 0, 1, 0, 0, 0, 0)
+    filters = [hm.Filter(base % 5, centre, 1) for base in range(hm.FILTERS)]
+    trees = [quantizer(t % 5, (t // 5) % 16, (3 * t) % 8, 1, 0, 128) for t in range(80)]
+    return hm.Classifier(filters, trees)
+
+
+def queue_classifier():
+    """Halved identity filters on every channel, each read at dy 0 by two staggered quantizers with bins of 4,
+    so that any filtered byte of 0 to 127 that changes by 4 changes the score of every window that reads it."""
+    centre = (0, 0, 0, 0, 1, 0, 0, 0, 0)
+    filters = [hm.Filter(base % hm.BASE_CHANNELS, centre, 1) for base in range(hm.FILTERS)]
+    trees = [quantizer(channel, 0, 0, 1, offset) for channel in range(hm.FILTERS) for offset in (0, 64)]
+    return hm.Classifier(filters, trees)
+
+
 def sample_image(seed, width=160, height=96):
     state = seed or 1
     values = []
@@ -532,6 +550,15 @@ def run_pixel_rate(lanes):
     for number, (width, height) in enumerate([(260, 64), (36, 64), (276, 64), (32, 64)], len(levels)):
         s.label(f"{width}x{height} without gaps, read-back against the next level")
         s.level(number, width, height)
+    s.drain()
+
+    # The narrow level's first cells wait for the read-back of the wide level, while the channel
+    # unit keeps reading and writing line_ram.
+    s.label("channels 0 to 4 at every row, 200x64 then 40x64 without gaps")
+    s.configure(cell_classifier())
+    s.drain()
+    s.level(len(levels) + 4, 200, 64)
+    s.level(len(levels) + 5, 40, 64)
     s.drain()
     return s
 
@@ -1035,6 +1062,22 @@ def run_conflicts(lanes):
     s.label("conflict trees on random pixels")
     s.level(3, 4 * cols, 72)
     s.level(4, 200, 64)
+    s.drain()
+
+    # The first cell rows of the narrow levels are written while every window of the wide level
+    # reads the banks, so filter words wait deep in the feature store's write queue. Every window
+    # is a detection, so det_ready stalls also fill the detection queue behind the engine.
+    s.label("filter words queued behind tree reads, quantizers on every channel, det_ready stalls, then a tree count")
+    s.configure(queue_classifier())
+    s.drain()
+    s.ready(READY_BURSTS, 30, 60)
+    for number, (wide, narrow) in enumerate([(200, 64), (240, 40)]):
+        s.level(5 + 2 * number, wide, 64)
+        s.level(6 + 2 * number, narrow, 64)
+    s.ready(READY_HIGH)
+    s.drain()
+    s.words(hm.count_packet(len(queue_classifier().trees)))
+    s.level(9, 40, 64)
     s.drain()
     return s
 
