@@ -90,6 +90,7 @@ module cu_assembly (
   wire [29:0] sums [0:3];
   wire [8:0]  row_of [0:1];
   wire [5:0]  word_of [0:1];
+  wire [10:0] marks_of [0:1];
   wire [8:0]  width_minus;
   reg         head;
   reg         tail;
@@ -128,6 +129,7 @@ module cu_assembly (
   // head word and its wait conditions
   wire [8:0] head_y;
   wire [5:0] head_w;
+  wire [10:0] head_marks;
   wire       head_complete;
   wire       other_empty;
   wire       other_complete;
@@ -143,16 +145,17 @@ module cu_assembly (
 
   assign head_y = row_of[head];
   assign head_w = word_of[head];
+  assign head_marks = marks_of[head];
   assign head_complete = state[head] == COMPLETE;
   assign other_empty = state[~head] == EMPTY;
   assign other_complete = state[~head] == COMPLETE;
-  assign head_last = head_w == word_last;
+  assign head_last = head_marks[0];
 
   // In the last row of a level whose height is a multiple of 4, a word waits for the next pixel,
   // which the gradient of that row needs. The word with the last cell of a finishing row waits for
   // the end of the row, so a level cut inside the row never completes its cell row.
   assign wait_next = head_double & ~head_last & other_empty;
-  assign wait_row = head_finish & (head_w == cell_word_last) & ~head_last & ~other_complete;
+  assign wait_row = head_finish & head_marks[9] & ~head_last & ~other_complete;
   assign head_go = head_complete & ~wait_next & ~wait_row;
   assign head_take = head_go & ~head_skip & op_ready & ~marker_valid;
   assign head_drop = head_go & head_skip;
@@ -314,11 +317,33 @@ module cu_assembly (
     end
   end
 
+  // The row and column tests of a word are made when its first pixel is stored and kept with the
+  // entry, so that the head word's descriptor is only a selection.
+  wire [5:0]  tag_word;
+  wire [6:0]  tag_col;
+  wire [1:0]  tag_cells;
+  wire [10:0] tag_marks;
+
+  assign tag_word = pos_x[8:3];
+  assign tag_col = {tag_word, 1'b0};
+  assign tag_cells = (cols > tag_col + 7'd1) ? 2'd2 : (cols > tag_col) ? 2'd1 : 2'd0;
+  assign tag_marks = {pos_y > 9'd1,
+                      tag_word == cell_word_last,
+                      tag_word == 6'd0,
+                      pos_y == 9'd1,
+                      pos_y != height_last,
+                      tag_cells,
+                      (pos_y != 9'd0) & (pos_y <= grid_rows),
+                      pos_y < grid_rows,
+                      double_row & (pos_y == height_last),
+                      tag_word == word_last};
+
   // entry storage
   generate
     for (e = 0; e < 2; e = e + 1) begin : g_entry
       reg  [8:0]  row_q;
       reg  [5:0]  word_q;
+      reg  [10:0] marks_q;
       wire        gclk_tag;
 
       clock_gate u_gate_tag (
@@ -332,14 +357,17 @@ module cu_assembly (
         if (!rst_n) begin
           row_q <= 0;
           word_q <= 0;
+          marks_q <= 0;
         end else begin
           row_q <= pos_y;
           word_q <= pos_x[8:3];
+          marks_q <= tag_marks;
         end
       end
 
       assign row_of[e] = row_q;
       assign word_of[e] = word_q;
+      assign marks_of[e] = marks_q;
 
       for (b = 0; b < 8; b = b + 1) begin : g_byte
         reg  [7:0] byte_q;
@@ -395,12 +423,12 @@ module cu_assembly (
   wire [1:0] cells;
 
   assign phase = head_y[1:0];
-  assign luv_on = head_y < grid_rows;
-  assign grad_on = (head_y != 9'd0) & (head_y <= grid_rows);
-  assign head_double = double_row & (head_y == height_last);
+  assign luv_on = head_marks[2];
+  assign grad_on = head_marks[3];
+  assign head_double = head_marks[1];
   assign head_finish = grad_on & ((phase == 2'd0) | head_double);
   assign first_col = {head_w, 1'b0};
-  assign cells = (cols > first_col + 7'd1) ? 2'd2 : (cols > first_col) ? 2'd1 : 2'd0;
+  assign cells = head_marks[5:4];
 
   // In the last row that a level processes, the last word holds no cell when the width is 1 to 3
   // modulo 8 and writes no luminance. It is dropped here, so the level end need not wait for the
@@ -415,15 +443,15 @@ module cu_assembly (
   assign op_usum = {sums[2*head+1][19:10], sums[2*head][19:10]};
   assign op_vsum = {sums[2*head+1][29:20], sums[2*head][29:20]};
   assign op_next = lum[~head][7:0];
-  assign op_wr_c = luv_on & (head_y != height_last);
+  assign op_wr_c = luv_on & head_marks[6];
   assign op_rd_a = head_last ? op_wr_c : grad_on;
   assign op_addr_a = head_last ? {2'b00, head_y[0], 6'd0} : {2'b00, ~head_y[0], head_w + 6'd1};
   assign op_addr_c = {2'b00, head_y[0], head_w};
   assign op_grad = grad_on & (cells != 2'd0);
-  assign op_rd_b = op_grad & (head_y > 9'd1);
+  assign op_rd_b = op_grad & head_marks[10];
   assign op_double = head_double;
-  assign op_top = head_y == 9'd1;
-  assign op_left = head_w == 6'd0;
+  assign op_top = head_marks[7];
+  assign op_left = head_marks[8];
   assign op_right = head_last;
   assign op_edge = width_last[2:0];
   assign op_cells = cells;

@@ -11,19 +11,16 @@ module cu_gradient (
   output [2:0] bin
 );
 
-  // differences, their magnitudes and the sign of the folded gy
+  // differences and the sign of the folded gy, registered before the magnitudes because the lane
+  // inputs arrive late
   wire [8:0] gx;
   wire [8:0] gy;
-  wire [7:0] gx_abs;
-  wire [7:0] gy_abs;
 
   assign gx = {1'b0, right} - {1'b0, left};
   assign gy = {1'b0, down} - {1'b0, up};
-  assign gx_abs = gx[8] ? 8'd0 - gx[7:0] : gx[7:0];
-  assign gy_abs = gy[8] ? 8'd0 - gy[7:0] : gy[7:0];
 
-  reg  [7:0] abs_x;
-  reg  [7:0] abs_y;
+  reg  [8:0] diff_x;
+  reg  [8:0] diff_y;
   reg        lower;
   wire       gclk_1;
 
@@ -36,15 +33,21 @@ module cu_gradient (
 
   always @(posedge gclk_1 or negedge rst_n) begin
     if (!rst_n) begin
-      abs_x <= 0;
-      abs_y <= 0;
+      diff_x <= 0;
+      diff_y <= 0;
       lower <= 0;
     end else begin
-      abs_x <= gx_abs;
-      abs_y <= gy_abs;
-      lower <= (gx != 9'd0) & (gy != 9'd0) & (gx[8] ^ gy[8]);
+      diff_x <= gx;
+      diff_y <= gy;
+      lower <= (right != left) & (down != up) & (gx[8] ^ gy[8]);
     end
   end
+
+  wire [7:0] abs_x;
+  wire [7:0] abs_y;
+
+  assign abs_x = diff_x[8] ? 8'd0 - diff_x[7:0] : diff_x[7:0];
+  assign abs_y = diff_y[8] ? 8'd0 - diff_y[7:0] : diff_y[7:0];
 
   // ordering, the diagonal term and the bin thresholds
   wire        x_larger;

@@ -18,7 +18,7 @@ module cu_luv (
   output [7:0]  out_v
 );
 
-  localparam STAGES = 11;
+  localparam STAGES = 16;
   localparam KIND_START = 2'd1;
   localparam KIND_END = 2'd2;
   localparam KIND_CUT = 2'd3;
@@ -168,14 +168,14 @@ module cu_luv (
 
   // luminance, divisor and first remainders
   wire [7:0]  lum_table;
-  wire [7:0]  lum [2:7];
-  wire [12:0] divisor [2:7];
-  wire [12:0] rem_u [2:7];
-  wire [12:0] rem_v [2:7];
-  wire [9:0]  quot_u [3:7];
-  wire [9:0]  quot_v [3:7];
-  wire        sat_u [3:7];
-  wire        sat_v [3:7];
+  wire [7:0]  lum [2:12];
+  wire [12:0] divisor [2:12];
+  wire [12:0] rem_u [2:12];
+  wire [12:0] rem_v [2:12];
+  wire [9:0]  quot_u [3:12];
+  wire [9:0]  quot_v [3:12];
+  wire        sat_u [3:12];
+  wire        sat_v [3:12];
   reg  [7:0]  lum_2;
   reg  [12:0] divisor_2;
   reg  [12:0] rem_u_2;
@@ -205,17 +205,13 @@ module cu_luv (
   assign rem_u[2] = rem_u_2;
   assign rem_v[2] = rem_v_2;
 
-  // ten restoring steps for u' and v', two in each stage
+  // ten restoring steps for u' and v', one in each stage
   generate
-    for (i = 3; i < 8; i = i + 1) begin : g_div
-      wire [12:0] half_u;
-      wire [12:0] half_v;
+    for (i = 3; i < 13; i = i + 1) begin : g_div
       wire [12:0] next_u;
       wire [12:0] next_v;
-      wire        high_u;
-      wire        high_v;
-      wire        low_u;
-      wire        low_v;
+      wire        bit_u;
+      wire        bit_v;
       reg  [7:0]  lum_q;
       reg  [12:0] divisor_q;
       reg  [12:0] rem_u_q;
@@ -225,32 +221,18 @@ module cu_luv (
       reg         sat_u_q;
       reg         sat_v_q;
 
-      cu_div_step u_step_u_high (
+      cu_div_step u_step_u (
         .divisor  (divisor[i-1]),
         .rem_in   (rem_u[i-1]),
-        .rem_out  (half_u),
-        .quotient (high_u)
-      );
-
-      cu_div_step u_step_u_low (
-        .divisor  (divisor[i-1]),
-        .rem_in   (half_u),
         .rem_out  (next_u),
-        .quotient (low_u)
+        .quotient (bit_u)
       );
 
-      cu_div_step u_step_v_high (
+      cu_div_step u_step_v (
         .divisor  (divisor[i-1]),
         .rem_in   (rem_v[i-1]),
-        .rem_out  (half_v),
-        .quotient (high_v)
-      );
-
-      cu_div_step u_step_v_low (
-        .divisor  (divisor[i-1]),
-        .rem_in   (half_v),
         .rem_out  (next_v),
-        .quotient (low_v)
+        .quotient (bit_v)
       );
 
       always @(posedge gclk_data[i] or negedge rst_n) begin
@@ -275,8 +257,8 @@ module cu_luv (
             sat_u_q <= 0;
             sat_v_q <= 0;
           end else begin
-            quot_u_q <= {8'd0, high_u, low_u};
-            quot_v_q <= {8'd0, high_v, low_v};
+            quot_u_q <= {9'd0, bit_u};
+            quot_v_q <= {9'd0, bit_v};
             sat_u_q <= rem_u[i-1] >= divisor[i-1];
             sat_v_q <= rem_v[i-1] >= divisor[i-1];
           end
@@ -289,8 +271,8 @@ module cu_luv (
             sat_u_q <= 0;
             sat_v_q <= 0;
           end else begin
-            quot_u_q <= {quot_u[i-1][7:0], high_u, low_u};
-            quot_v_q <= {quot_v[i-1][7:0], high_v, low_v};
+            quot_u_q <= {quot_u[i-1][8:0], bit_u};
+            quot_v_q <= {quot_v[i-1][8:0], bit_v};
             sat_u_q <= sat_u[i-1];
             sat_v_q <= sat_v[i-1];
           end
@@ -311,20 +293,20 @@ module cu_luv (
   // offsets from the white point
   reg  signed [10:0] diff_u;
   reg  signed [10:0] diff_v;
-  reg         [7:0]  lum_8;
+  reg         [7:0]  lum_13;
   wire        [9:0]  pu;
   wire        [9:0]  pv;
 
-  assign pu = sat_u[7] ? 10'd1023 : quot_u[7];
-  assign pv = sat_v[7] ? 10'd1023 : quot_v[7];
+  assign pu = sat_u[12] ? 10'd1023 : quot_u[12];
+  assign pv = sat_v[12] ? 10'd1023 : quot_v[12];
 
-  always @(posedge gclk_data[8] or negedge rst_n) begin
+  always @(posedge gclk_data[13] or negedge rst_n) begin
     if (!rst_n) begin
-      lum_8 <= 0;
+      lum_13 <= 0;
       diff_u <= 0;
       diff_v <= 0;
     end else begin
-      lum_8 <= lum[7];
+      lum_13 <= lum[12];
       diff_u <= $signed({1'b0, pu}) - 11'sd203;
       diff_v <= $signed({1'b0, pv}) - 11'sd480;
     end
@@ -333,18 +315,18 @@ module cu_luv (
   // L times the offsets
   reg  signed [18:0] prod_u;
   reg  signed [18:0] prod_v;
-  reg         [7:0]  lum_9;
+  reg         [7:0]  lum_14;
   wire signed [8:0]  lum_signed;
 
-  assign lum_signed = {1'b0, lum_8};
+  assign lum_signed = {1'b0, lum_13};
 
-  always @(posedge gclk_data[9] or negedge rst_n) begin
+  always @(posedge gclk_data[14] or negedge rst_n) begin
     if (!rst_n) begin
-      lum_9 <= 0;
+      lum_14 <= 0;
       prod_u <= 0;
       prod_v <= 0;
     end else begin
-      lum_9 <= lum_8;
+      lum_14 <= lum_13;
       prod_u <= diff_u * lum_signed;
       prod_v <= diff_v * lum_signed;
     end
@@ -361,13 +343,13 @@ module cu_luv (
   assign full_u = (prod_u <<< 8) - (prod_u <<< 4) - (prod_u <<< 2) - prod_u + 27'sd6291456;
   assign full_v = (prod_v <<< 8) + (prod_v <<< 6) - (prod_v <<< 1) + 28'sd8912896;
 
-  always @(posedge gclk_data[10] or negedge rst_n) begin
+  always @(posedge gclk_data[15] or negedge rst_n) begin
     if (!rst_n) begin
       final_lum <= 0;
       final_u <= 0;
       final_v <= 0;
     end else begin
-      final_lum <= lum_9;
+      final_lum <= lum_14;
       final_u <= full_u[23:16];
       final_v <= full_v[23:16];
     end

@@ -192,18 +192,37 @@ module cu_sums (
     end
   end
 
+  // The addends of the current cell are selected and masked during the first two steps, when the
+  // held gradient sums are already loaded, so that the adders of the write steps start from registers.
+  reg  [29:0] luv_add;
+  reg  [76:0] mo_add;
+  wire        gclk_add;
+
+  clock_gate u_gate_add (
+    .clk     (clk),
+    .en      (busy & ~step[1]),
+    .scan_en (scan_en),
+    .gclk    (gclk_add)
+  );
+
+  always @(posedge gclk_add or negedge rst_n) begin
+    if (!rst_n) begin
+      luv_add <= 0;
+      mo_add <= 0;
+    end else begin
+      luv_add <= ~luv_on ? 30'd0 : second ? {luv[59:50], luv[39:30], luv[19:10]} : {luv[49:40], luv[29:20], luv[9:0]};
+      mo_add <= ~mo_on ? 77'd0 : second ? mo[153:77] : mo[76:0];
+    end
+  end
+
   // Field sums of the current cell. A sum starts at 8 instead of 0, so that the rounded mean is
   // its top eight bits.
   wire [6:0]  cell_col;
-  wire [29:0] luv_cell;
-  wire [76:0] mo_cell;
   wire [59:0] sum_0;
   wire [59:0] sum_1;
   wire [79:0] rounded;
 
   assign cell_col = col + {6'd0, second};
-  assign luv_cell = second ? {luv[59:50], luv[39:30], luv[19:10]} : {luv[49:40], luv[29:20], luv[9:0]};
-  assign mo_cell = second ? mo[153:77] : mo[76:0];
 
   generate
     for (n = 0; n < 3; n = n + 1) begin : g_luv
@@ -212,9 +231,9 @@ module cu_sums (
       wire [11:0] total;
       wire [11:0] finished;
 
-      assign old = luv_keep ? read_0[12*n+11:12*n] : 12'd8;
-      assign add = luv_on ? {2'd0, luv_cell[10*n+9:10*n]} : 12'd0;
-      assign total = old + add;
+      assign old = read_0[12*n+11:12*n];
+      assign add = {2'd0, luv_add[10*n+9:10*n]};
+      assign total = luv_keep ? old + add : add + 12'd8;
       assign sum_0[12*n+11:12*n] = total;
       assign finished = emit_old ? read_0[12*n+11:12*n] : total;
       assign rounded[8*n+7:8*n] = finished[11:4];
@@ -227,9 +246,9 @@ module cu_sums (
       wire [11:0] total;
 
       assign word = (n < 2) ? read_0 : read_1;
-      assign old = mo_keep ? word[12*((n+3)%5)+11:12*((n+3)%5)] : 12'd8;
-      assign add = mo_on ? {1'b0, mo_cell[11*n+10:11*n]} : 12'd0;
-      assign total = old + add;
+      assign old = word[12*((n+3)%5)+11:12*((n+3)%5)];
+      assign add = {1'b0, mo_add[11*n+10:11*n]};
+      assign total = mo_keep ? old + add : add + 12'd8;
       assign rounded[8*n+31:8*n+24] = total[11:4];
 
       if (n < 2) begin : g_word_0

@@ -334,7 +334,7 @@ module cu_window (
   // the sums stage reads until it releases them. A word may start while the word before it is still
   // filling only if the held registers are free, because that copy then happens before its first
   // token lands. A word may pass to the sums stage in the cycle of its copy, since the sums stage
-  // reads the held registers no earlier than its third step.
+  // first reads the held registers in the cycle after it takes the word.
   assign copy = fill_ready & (~held | mo_release);
 
   always @(posedge clk or negedge rst_n) begin

@@ -19,14 +19,18 @@ module det_queue (
     // the output register holds the oldest record, so the queue stores one record fewer
     localparam STORE = 15;
 
-    reg         out_valid;
-    reg  [47:0] out_data;
-    reg  [3:0]  write_index;
-    reg  [3:0]  read_index;
-    reg  [3:0]  stored;
+    // Positions are one-hot and the fill count is a thermometer code, which leaves the read select
+    // without a decoder and full and empty as single flops. det_ready arrives late from across the die
+    // and only selects between next values formed from flops (read position, count, output register
+    // and out_valid).
+    reg              out_valid;
+    reg  [47:0]      out_data;
+    reg  [STORE-1:0] write_select;
+    reg  [STORE-1:0] read_select;
+    reg  [STORE-1:0] stored;
 
-    wire full = out_valid & (stored == STORE);
-    wire store_empty = (stored == 4'd0);
+    wire store_empty = ~stored[0];
+    wire full = out_valid & stored[STORE-1];
 
     // engine first
     assign er_ready = ~full;
@@ -34,14 +38,16 @@ module det_queue (
 
     wire        push = (er_valid | pr_valid) & ~full;
     wire [47:0] push_data = er_valid ? er_data : pr_data;
-    wire        pop = out_valid & det_ready;
-    wire        out_free = ~out_valid | pop;
-    wire        take_stored = out_free & ~store_empty;
     wire        take_push = ~out_valid & store_empty & push;
     wire        store_push = push & ~take_push;
+    wire        take_stored = ~store_empty & (~out_valid | det_ready);
+    wire        out_load = take_stored | take_push;
+    wire        pop = out_valid & det_ready;
 
     // storage
-    wire [47:0] entries [0:STORE-1];
+    wire [47:0] selected [0:STORE];
+
+    assign selected[0] = 48'd0;
 
     genvar i;
     generate
@@ -51,7 +57,7 @@ module det_queue (
 
             clock_gate u_gate (
                 .clk     (clk),
-                .en      (store_push && write_index == i),
+                .en      (store_push & write_select[i]),
                 .scan_en (scan_en),
                 .gclk    (entry_clk)
             );
@@ -60,28 +66,29 @@ module det_queue (
                 entry <= push_data;
             end
 
-            assign entries[i] = entry;
+            assign selected[i+1] = selected[i] | (entry & {48{read_select[i]}});
         end
     endgenerate
 
+    // positions and count
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= 4'd0;
-            read_index <= 4'd0;
-            stored <= 4'd0;
+            write_select <= {{(STORE - 1){1'b0}}, 1'b1};
+            read_select <= {{(STORE - 1){1'b0}}, 1'b1};
+            stored <= {STORE{1'b0}};
         end else begin
             if (store_push) begin
-                write_index <= (write_index == STORE - 1) ? 4'd0 : write_index + 4'd1;
+                write_select <= {write_select[STORE-2:0], write_select[STORE-1]};
             end
 
             if (take_stored) begin
-                read_index <= (read_index == STORE - 1) ? 4'd0 : read_index + 4'd1;
+                read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
             end
 
             if (store_push & ~take_stored) begin
-                stored <= stored + 4'd1;
+                stored <= {stored[STORE-2:0], 1'b1};
             end else if (take_stored & ~store_push) begin
-                stored <= stored - 4'd1;
+                stored <= {1'b0, stored[STORE-1:1]};
             end
         end
     end
@@ -91,7 +98,7 @@ module det_queue (
 
     clock_gate u_out_gate (
         .clk     (clk),
-        .en      (take_stored | take_push),
+        .en      (out_load),
         .scan_en (scan_en),
         .gclk    (out_clk)
     );
@@ -100,14 +107,14 @@ module det_queue (
         if (!rst_n) begin
             out_data <= 48'd0;
         end else begin
-            out_data <= take_stored ? entries[read_index] : push_data;
+            out_data <= store_empty ? push_data : selected[STORE];
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-        end else if (take_stored | take_push) begin
+        end else if (out_load) begin
             out_valid <= 1'b1;
         end else if (pop) begin
             out_valid <= 1'b0;

@@ -116,13 +116,20 @@ module pix_fifo #(
     endgenerate
 
     // read side
+    // The next two words wait in an output buffer that is refilled whenever it has room, so the parser
+    // reads its words from flops and ff_ready never moves the pointer.
     reg  [AW:0] read_binary;
+    reg  [1:0]  buffered;
+    reg         head;
     wire [AW:0] read_binary_next = read_binary + 1'b1;
     wire        empty = (read_gray == write_gray_core);
+    wire        refill = ~empty & ~buffered[1] & pix_running_core;
+    wire        tail = head ^ buffered[0];
+    wire [31:0] slots [0:1];
 
     // reads stop while the crossed pixel reset is high, which arrives before the cleared write pointer
-    assign ff_valid = ~empty & pix_running_core;
-    assign ff_data = words[read_binary[AW-1:0]];
+    assign ff_valid = (buffered != 2'd0) & pix_running_core;
+    assign ff_data = slots[head];
 
     wire pop = ff_valid & ff_ready;
 
@@ -133,10 +140,45 @@ module pix_fifo #(
         end else if (!pix_running_core) begin
             read_binary <= {(AW + 1){1'b0}};
             read_gray <= {(AW + 1){1'b0}};
-        end else if (pop) begin
+        end else if (refill) begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
         end
     end
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            buffered <= 2'd0;
+            head <= 1'b0;
+        end else if (!pix_running_core) begin
+            buffered <= 2'd0;
+            head <= 1'b0;
+        end else begin
+            buffered <= buffered + {1'b0, refill} - {1'b0, pop};
+            if (pop) begin
+                head <= ~head;
+            end
+        end
+    end
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_slot
+            wire slot_clk;
+            reg [31:0] slot;
+
+            clock_gate u_gate (
+                .clk     (clk_core),
+                .en      (refill && tail == i),
+                .scan_en (scan_en),
+                .gclk    (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot <= words[read_binary[AW-1:0]];
+            end
+
+            assign slots[i] = slot;
+        end
+    endgenerate
 
 endmodule

@@ -54,6 +54,10 @@ module stream_parser (
     reg  [1:0]  word_tag;
     reg  [1:0]  word_target;
     reg  [25:0] word;
+    reg         header_legal;
+    reg         config_accepted;
+    reg         config_full;
+    reg         count_legal;
     reg         end_pending;
 
     reg         level_down;
@@ -77,15 +81,26 @@ module stream_parser (
     reg         count_loaded;
 
     reg  [3:0]  open_levels;
+    reg         pix_reset_now;
     reg         pix_reset_seen;
     reg  [2:0]  resets_pending;
     reg  [4:0]  reset_level;
 
     reg  [1:0]  px_kind_reg;
     reg  [23:0] px_data_reg;
+    reg         px_spare_valid;
+    reg  [1:0]  px_spare_kind;
+    reg  [23:0] px_spare_data;
     reg  [2:0]  pr_kind;
     reg  [4:0]  pr_level;
+    reg         pr_spare_valid;
+    reg  [2:0]  pr_spare_kind;
+    reg  [4:0]  pr_spare_level;
     reg  [127:0] assembly;
+    reg         data_step;
+    reg         write_step;
+    reg  [15:0] data_word;
+    reg  [8:0]  write_index;
 
     // word fields
     wire [1:0]  tag = word_tag;
@@ -97,54 +112,54 @@ module stream_parser (
     wire [4:0]  header_level = word[22:18];
     wire [8:0]  header_width = word[17:9];
     wire [8:0]  header_height = word[8:0];
-    wire        header_legal = (header_width >= 9'd32) && (header_width <= 9'd480) && (header_height >= 9'd64) && (header_height <= 9'd288);
-
     wire [1:0]  config_target = word_target;
     wire [9:0]  config_start = word[25:16];
     wire [9:0]  config_count = word[9:0];
-    wire [10:0] config_span = {1'b0, config_start} + {1'b0, config_count};
-    wire        filter_fits = (config_count != 10'd0) && (config_span <= 11'd12);
-    wire        tree_fits = (config_count != 10'd0) && (config_span <= 11'd512);
-    wire        count_fits = (config_start == 10'd0) && (config_count == 10'd1);
-    reg         config_accepted;
-    reg  [12:0] config_words;
-    reg         config_full;
+    wire [12:0] config_words = (config_target == TARGET_FILTER) ? {2'b00, config_count, 1'b0} : (config_target == TARGET_TREE) ? {config_count, 3'b000} : {3'b000, config_count};
+
+    // The header and packet checks are made on the FIFO's word and registered with it, so that the
+    // step decisions start from flops.
+    wire [8:0]  load_width = ff_data[17:9];
+    wire [8:0]  load_height = ff_data[8:0];
+    wire [1:0]  load_target = ff_data[29:28];
+    wire [9:0]  load_start = ff_data[25:16];
+    wire [9:0]  load_count = ff_data[9:0];
+    wire [10:0] load_span = {1'b0, load_start} + {1'b0, load_count};
+    wire        load_header_legal = (load_width >= 9'd32) && (load_width <= 9'd480) && (load_height >= 9'd64) && (load_height <= 9'd288);
+    wire        load_count_legal = (ff_data[7:0] != 8'd0) && (ff_data[7:0] <= 8'd128);
+    reg         load_accepted;
+    reg         load_full;
 
     always @* begin
-        case (config_target)
+        case (load_target)
             TARGET_FILTER: begin
-                config_accepted = filter_fits;
-                config_words = {2'b00, config_count, 1'b0};
-                config_full = (config_start == 10'd0) && (config_count == 10'd12);
+                load_accepted = (load_count != 10'd0) && (load_span <= 11'd12);
+                load_full = (load_start == 10'd0) && (load_count == 10'd12);
             end
             TARGET_TREE: begin
-                config_accepted = tree_fits;
-                config_words = {config_count, 3'b000};
-                config_full = (config_start == 10'd0) && (config_count == 10'd512);
+                load_accepted = (load_count != 10'd0) && (load_span <= 11'd512);
+                load_full = (load_start == 10'd0) && (load_count == 10'd512);
             end
             TARGET_COUNT: begin
-                config_accepted = count_fits;
-                config_words = {3'b000, config_count};
-                config_full = 1'b1;
+                load_accepted = (load_start == 10'd0) && (load_count == 10'd1);
+                load_full = 1'b1;
             end
             default: begin
-                config_accepted = 1'b0;
-                config_words = {3'b000, config_count};
-                config_full = 1'b0;
+                load_accepted = 1'b0;
+                load_full = 1'b0;
             end
         endcase
     end
 
     wire [2:0]  entry_last_word = (packet_target == TARGET_TREE) ? 3'd7 : (packet_target == TARGET_FILTER) ? 3'd1 : 3'd0;
     wire        entry_done = (packet_word == entry_last_word);
-    wire        count_legal = (word[7:0] != 8'd0) && (word[7:0] <= 8'd128);
     wire        count_rejected = (packet_target == TARGET_COUNT) && !count_legal;
 
     wire        last_pixel = (column == last_column) && (row == last_row);
     wire        configured = filters_loaded & trees_loaded & count_loaded;
     wire        levels_idle = (open_levels == 4'd0);
-    wire        px_free = ~px_valid | px_ready;
-    wire        pr_free = ~pr_valid | pr_ready;
+    wire        px_free = ~px_spare_valid;
+    wire        pr_free = ~pr_spare_valid;
     wire        reset_due = (resets_pending != 3'd0);
 
     // step selection
@@ -189,46 +204,79 @@ module stream_parser (
     wire pr_issue = go_cut | go_close_self | go_stray | (go_pixel_self & last_pixel) | go_level_bad | go_config_reject | (go_data & entry_done & count_rejected) | go_reset_record;
 
     // input word
-    wire word_load = ff_valid & ff_ready;
-    wire word_clk;
+    // A spare register takes a word that arrives while the current one is still in use, so that
+    // ff_ready is a flop and the step decisions never reach the FIFO.
+    reg         spare_valid;
+    reg  [33:0] spare_word;
+    wire [33:0] load_word = {load_count_legal, load_full, load_accepted, load_header_legal, ff_data[31:28], ff_data[25:0]};
+    wire        word_load = ff_valid & ff_ready;
+    wire        word_free = ~word_valid | word_done;
+    wire        word_take = word_free & (spare_valid | word_load);
+    wire        spare_take = word_load & ~word_free;
+    wire        word_clk;
+    wire        spare_clk;
 
-    assign ff_ready = (~word_valid | word_done) & ~reset_due;
+    assign ff_ready = ~spare_valid & ~reset_due;
 
     clock_gate u_word_gate (
         .clk     (clk),
-        .en      (word_load),
+        .en      (word_take),
         .scan_en (scan_en),
         .gclk    (word_clk)
     );
 
     // bits 27:26 are never used
     always @(posedge word_clk) begin
-        word_tag <= ff_data[31:30];
-        word_target <= ff_data[29:28];
-        word <= ff_data[25:0];
+        {count_legal, config_full, config_accepted, header_legal, word_tag, word_target, word} <= spare_valid ? spare_word : load_word;
+    end
+
+    clock_gate u_spare_gate (
+        .clk     (clk),
+        .en      (spare_take),
+        .scan_en (scan_en),
+        .gclk    (spare_clk)
+    );
+
+    always @(posedge spare_clk) begin
+        spare_word <= load_word;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
-        end else if (word_load) begin
-            word_valid <= 1'b1;
-        end else if (word_done) begin
-            word_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (word_take) begin
+                word_valid <= 1'b1;
+            end else if (word_done) begin
+                word_valid <= 1'b0;
+            end
+
+            if (spare_take) begin
+                spare_valid <= 1'b1;
+            end else if (word_free) begin
+                spare_valid <= 1'b0;
+            end
         end
     end
 
     // pixel reset edge
+    // The crossed pixel reset is registered once more here, so that the pending count sits with the
+    // step logic and not beside the FIFO.
+    wire pix_reset_edge = pix_reset_now & ~pix_reset_seen;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            pix_reset_now <= 1'b1;
             pix_reset_seen <= 1'b1;
             resets_pending <= 3'd0;
             reset_level <= 5'd0;
         end else begin
-            pix_reset_seen <= pix_reset_core;
-            if (pix_reset_core & ~pix_reset_seen & ~go_reset_record & (resets_pending != 3'd7)) begin
+            pix_reset_now <= pix_reset_core;
+            pix_reset_seen <= pix_reset_now;
+            if (pix_reset_edge & ~go_reset_record & (resets_pending != 3'd7)) begin
                 resets_pending <= resets_pending + 3'd1;
-            end else if (go_reset_record & ~(pix_reset_core & ~pix_reset_seen)) begin
+            end else if (go_reset_record & ~pix_reset_edge) begin
                 resets_pending <= resets_pending - 3'd1;
             end
             if (go_reset_record) begin
@@ -336,7 +384,7 @@ module stream_parser (
             if (go_config_accept) begin
                 packet_index <= config_start[8:0];
                 packet_left <= config_count;
-            end else if (cfg_filter_we | cfg_tree_we) begin
+            end else if (write_step) begin
                 packet_index <= packet_index + 9'd1;
             end
 
@@ -360,18 +408,59 @@ module stream_parser (
         end
     end
 
-    // entry assembly, least significant word first
-    wire assembly_clk;
+    // Configuration writes leave from registers whose inputs are flops, because the filter bank and the
+    // tree engine are far from the parser. The assembly therefore shifts one cycle after each data
+    // word, and a write goes out two cycles after the word that completes its entry.
+    wire       data_clk;
+    wire       assembly_clk;
+    wire       index_clk;
 
-    clock_gate u_assembly_gate (
+    clock_gate u_data_gate (
         .clk     (clk),
         .en      (go_data),
+        .scan_en (scan_en),
+        .gclk    (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        data_word <= word[15:0];
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_step <= 1'b0;
+            write_step <= 1'b0;
+        end else begin
+            data_step <= go_data;
+            write_step <= entry_write;
+        end
+    end
+
+    // entry assembly, least significant word first
+    clock_gate u_assembly_gate (
+        .clk     (clk),
+        .en      (data_step),
         .scan_en (scan_en),
         .gclk    (assembly_clk)
     );
 
     always @(posedge assembly_clk) begin
-        assembly <= {word[15:0], assembly[127:16]};
+        assembly <= {data_word, assembly[127:16]};
+    end
+
+    clock_gate u_index_gate (
+        .clk     (clk),
+        .en      (write_step),
+        .scan_en (scan_en),
+        .gclk    (index_clk)
+    );
+
+    always @(posedge index_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= 9'd0;
+        end else begin
+            write_index <= packet_index;
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -380,15 +469,15 @@ module stream_parser (
             cfg_tree_we <= 1'b0;
             cfg_count_we <= 1'b0;
         end else begin
-            cfg_filter_we <= entry_write & (packet_target == TARGET_FILTER);
-            cfg_tree_we <= entry_write & (packet_target == TARGET_TREE);
-            cfg_count_we <= entry_write & (packet_target == TARGET_COUNT);
+            cfg_filter_we <= write_step & (packet_target == TARGET_FILTER);
+            cfg_tree_we <= write_step & (packet_target == TARGET_TREE);
+            cfg_count_we <= write_step & (packet_target == TARGET_COUNT);
         end
     end
 
-    assign cfg_filter_idx = packet_index[3:0];
+    assign cfg_filter_idx = write_index[3:0];
     assign cfg_filter_data = assembly[120:96];
-    assign cfg_tree_row = packet_index;
+    assign cfg_tree_row = write_index;
     assign cfg_tree_data = assembly;
     assign cfg_count = assembly[119:112];
 
@@ -414,14 +503,15 @@ module stream_parser (
     reg  [23:0] px_data_next;
     wire        px_clk;
 
+    // token contents follow from the step alone, since only that step can issue
     always @* begin
-        if (go_end) begin
+        if (end_pending) begin
             px_kind_next = KIND_END;
             px_data_next = 24'd0;
-        end else if (go_close_down) begin
+        end else if (need_close_down) begin
             px_kind_next = KIND_END;
             px_data_next = 24'd1;
-        end else if (go_level_start) begin
+        end else if (is_level) begin
             px_kind_next = KIND_START;
             px_data_next = {1'b0, word[22:0]};
         end else begin
@@ -430,25 +520,53 @@ module stream_parser (
         end
     end
 
+    // px_ready comes late from the channel unit's stall logic. It therefore only moves tokens between the
+    // output register and a spare register, and the parser issues whenever the spare is empty.
+    wire px_out_free = ~px_valid | px_ready;
+    wire px_load = px_out_free & (px_spare_valid | px_issue);
+    wire px_spare_load = px_issue & ~px_out_free;
+    wire px_spare_clk;
+
     clock_gate u_px_gate (
         .clk     (clk),
-        .en      (px_issue),
+        .en      (px_load),
         .scan_en (scan_en),
         .gclk    (px_clk)
     );
 
     always @(posedge px_clk) begin
-        px_kind_reg <= px_kind_next;
-        px_data_reg <= px_data_next;
+        px_kind_reg <= px_spare_valid ? px_spare_kind : px_kind_next;
+        px_data_reg <= px_spare_valid ? px_spare_data : px_data_next;
+    end
+
+    clock_gate u_px_spare_gate (
+        .clk     (clk),
+        .en      (px_spare_load),
+        .scan_en (scan_en),
+        .gclk    (px_spare_clk)
+    );
+
+    always @(posedge px_spare_clk) begin
+        px_spare_kind <= px_kind_next;
+        px_spare_data <= px_data_next;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             px_valid <= 1'b0;
-        end else if (px_issue) begin
-            px_valid <= 1'b1;
-        end else if (px_ready) begin
-            px_valid <= 1'b0;
+            px_spare_valid <= 1'b0;
+        end else begin
+            if (px_load) begin
+                px_valid <= 1'b1;
+            end else if (px_ready) begin
+                px_valid <= 1'b0;
+            end
+
+            if (px_spare_load) begin
+                px_spare_valid <= 1'b1;
+            end else if (px_ready) begin
+                px_spare_valid <= 1'b0;
+            end
         end
     end
 
@@ -460,16 +578,16 @@ module stream_parser (
     reg  [4:0]  pr_level_next;
 
     always @* begin
-        if (go_cut | go_config_reject | go_data) begin
+        if (need_cut | (main_step & (is_config | (is_data & packet_open)))) begin
             pr_kind_next = RECORD_CONFIG_ERROR;
             pr_level_next = 5'd0;
-        end else if (go_stray) begin
+        end else if (main_step & stray) begin
             pr_kind_next = RECORD_STRAY_WORD;
             pr_level_next = 5'd0;
-        end else if (go_level_bad) begin
+        end else if (main_step & is_level) begin
             pr_kind_next = RECORD_LEVEL_ERROR;
             pr_level_next = header_level;
-        end else if (go_reset_record) begin
+        end else if (reset_record_step) begin
             pr_kind_next = RECORD_PIXEL_RESET;
             pr_level_next = reset_level;
         end else begin
@@ -478,17 +596,36 @@ module stream_parser (
         end
     end
 
+    // pr_ready comes from the far side of the core, so records get a spare register as well
+    wire pr_out_free = ~pr_valid | pr_ready;
+    wire pr_load = pr_out_free & (pr_spare_valid | pr_issue);
+    wire pr_spare_load = pr_issue & ~pr_out_free;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pr_valid <= 1'b0;
             pr_kind <= 3'd0;
             pr_level <= 5'd0;
-        end else if (pr_issue) begin
+        end else if (pr_load) begin
             pr_valid <= 1'b1;
-            pr_kind <= pr_kind_next;
-            pr_level <= pr_level_next;
+            pr_kind <= pr_spare_valid ? pr_spare_kind : pr_kind_next;
+            pr_level <= pr_spare_valid ? pr_spare_level : pr_level_next;
         end else if (pr_ready) begin
             pr_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pr_spare_valid <= 1'b0;
+            pr_spare_kind <= 3'd0;
+            pr_spare_level <= 5'd0;
+        end else if (pr_spare_load) begin
+            pr_spare_valid <= 1'b1;
+            pr_spare_kind <= pr_kind_next;
+            pr_spare_level <= pr_level_next;
+        end else if (pr_ready) begin
+            pr_spare_valid <= 1'b0;
         end
     end
 
