@@ -73,3 +73,37 @@ The default draw was run once more on the RTL with the filter bank's per-tree se
 
 With 4 and 10 counted as equivalent, that draw reaches 25 of 28.
 
+
+Bank rotation in conflicts
+--------------------------
+
+After the queue, FIFO, parser, channel unit and filter bank were pipelined for the core clock, the default draw failed again with 25 of 30 caught (19 of 20 in control logic). The survivors were 4, 5, 11, 15 and 25, and 95 in control logic.
+
+Two of them change only the bank schedule. The interface leaves the busy-cycle count free, but the bank rules of the specification (Tree engine, Bank scheduling) treat every bank alike and compare addresses only for equality. ``conflicts`` therefore ends with four trees on the only group of a 52x64 ramp, with all twelve filters copying L, and loads them six times with every channel one lower each time. Each load moves every word one bank down and keeps which words are equal, so the specification gives every one of the six levels the same schedule. The bench keeps the busy cycles of the first level and fails any later level that differs (set 7 in the stimulus). The check does not compare with the schedule model, which counts 23 busy cycles and no replay at each of the six loads, where the RTL counts 24.
+
+* 15, bank 4's newer-slot arbiter always takes lane 2's address at the node of lanes 2 and 3. At level 2 of the last tree, lane 3 is the lowest lane that needs bank 4 and lanes 0 to 2 read bank 5, so bank 4 reads lane 2's address in the first read cycle. Lane 3 takes the second read, and lanes 4 and 5 replay.
+* 4, lane 4's served test of its root word with bank 2's select inverted. At the root of the second tree the word lies in bank 2, so lane 4 fails the test and reads its root again in the second read cycle. A lane served by the second read asks its next word in the second read cycle as well, and lane 4 is alone at its level-1 node, so that read takes bank 2 from the first read of the next slot, whose tree needs two words of bank 2 at that level and replays.
+
+Both fail the run with the same line, at the first level whose words have been moved off the mutated bank.
+
+::
+
+   BENCH FAIL 24 busy cycles since the mark in case 4, where the reference level took 28
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - default, before
+     - 25 of 30
+     - 19 of 20
+     - 4, 5, 11, 15, 25, 95
+   * - default, after
+     - 27 of 30
+     - 19 of 20
+     - 5, 11, 25, 95
+
+Survivor 5 (``flush_row[5]`` stuck at 1) and survivor 11 (``add_step`` stuck at 1, survivor 10 above) are argued equivalent above. 25 is unchanged from the draws above. 95 (control), ``free & ~flush_pending`` stuck at 1 in the filter bank's ``take_extra_end``, was not examined again. The bench check passed, and the ten runs simulate 14.8 ms (14.5 ms before, the new levels add 0.29 ms to ``conflicts``). Sign-off reported 48 s for all runs at a load average of 18 to 19, and about 31 s on a quiet machine follows from the simulated time. Coverage is 99.8% of lines and 99.8% of branches. Seeds 2 and 3 were not run again.

@@ -114,6 +114,8 @@ module harmonium_tb;
     int          ready_hold;
     logic [26:0] last_busy;
     logic [26:0] busy_mark;
+    logic [26:0] busy_reference;
+    bit          busy_reference_kept;
     int          program_counter;
     int          return_address;
     bit          clocks_running = 1'b0;
@@ -645,6 +647,21 @@ module harmonium_tb;
         end
     endtask
 
+    // levels whose bank schedules are alike must take the same busy cycles
+    task automatic compare_busy(logic [23:0] argument);
+        logic [26:0] busy;
+        busy = last_busy - busy_mark;
+        if (argument[0] == 1'b0) begin
+            busy_reference = busy;
+            busy_reference_kept = 1'b1;
+        end else if (!busy_reference_kept) begin
+            fail("busy-cycle comparison with no reference kept");
+        end else if (busy != busy_reference) begin
+            fail($sformatf("%0d busy cycles since the mark in case %0d, where the reference level took %0d",
+                           busy, case_label, busy_reference));
+        end
+    endtask
+
     task automatic finish_run();
         while (head < expected_count) begin
             @(posedge clk_core);
@@ -680,6 +697,8 @@ module harmonium_tb;
         last_transfer = 0.0;
         last_busy = 27'd0;
         busy_mark = 27'd0;
+        busy_reference = 27'd0;
+        busy_reference_kept = 1'b0;
         head = 0;
         parser_head = 0;
         optional_low = 0;
@@ -816,6 +835,7 @@ module harmonium_tb;
                         8'd4: frame_size = argument[17:0];
                         8'd5: load_frame(argument[7:5], argument[4:0]);
                         8'd6: tree_cycles_limit = argument[23:0] / 100.0;
+                        8'd7: compare_busy(argument[23:0]);
                         default: fail($sformatf("stimulus ends without END at op %0d", program_counter - 1));
                     endcase
                 end

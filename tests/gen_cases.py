@@ -1018,6 +1018,41 @@ def bank_load(words):
     return max(len(entries) for entries in banks.values())
 
 
+def bank_trees(filtered, lanes):
+    """Four trees for the group at column 0 of a ramp, on filters that all copy L, as placed at LANES = 6.
+    Tree 0 reads one word of channel 0 throughout. At the root of tree 1 (a word of bank 2) only lane 4,
+    which sits on the darkest column at dx 2, goes left, to a node that reads channel 8 at dy 4.
+    Tree 2 needs two words of bank 2 at levels 1 to 3. At level 2 of tree 3, lanes 0 to 2 read channel 5,
+    lane 3 alone reads channel 4 and the lanes above it channel 10, so bank 4 holds two words there."""
+    plain = {node: (0, 0, 0) for node in range(15)}
+    first = split_tree(filtered, lanes, 0, plain, [5 * k - 40 for k in range(16)])
+
+    nodes = [(0, 0, 0, 0)] * 15
+    nodes[0] = (2, 0, 2, int(filtered[2, 0, 4 + 2]) + 1)
+    nodes[1] = (8, 4, 0, 0)
+    single = hm.Tree(nodes, [3 * k - 20 for k in range(16)], NO_CASCADE)
+
+    design = {0: (4, 0, 0), 1: (8, 1, 0), 2: (2, 1, 0)}
+    for node in range(3, 15):
+        design[node] = (8 if node in (3, 4) or 7 <= node <= 10 else 2, 2 if node < 7 else 3, 0)
+    paired = split_tree(filtered, lanes, 0, design, [7 * k - 50 for k in range(16)])
+
+    design = {node: (5, 0, 0) for node in range(15)}
+    design[0] = (2, 0, 0)
+    design[1] = (1, 1, 0)
+    design[2] = (3, 1, 0)
+    design[5] = (4, 2, 0)
+    design[6] = (10, 3, 0)
+    split = split_tree(filtered, lanes, 0, design, [10 * k - 70 for k in range(16)])
+    return [first, single, paired, split]
+
+
+def rotated_tree(tree, shift):
+    """The tree with every channel lowered by shift modulo 12, which moves each word it reads shift banks down."""
+    nodes = [((channel - shift) % hm.FILTERS, dy, dx, threshold) for channel, dy, dx, threshold in tree.nodes]
+    return hm.Tree(nodes, tree.leaves, tree.cascade)
+
+
 def run_conflicts(lanes):
     s = Stimulus("conflicts", lanes, 9)
     s.limits(20000)
@@ -1079,6 +1114,27 @@ def run_conflicts(lanes):
     s.words(hm.count_packet(len(queue_classifier().trees)))
     s.level(9, 40, 64)
     s.drain()
+
+    # Every filter copies L, so all twelve channels hold the same values. The bank rules of the
+    # specification treat every bank alike and compare addresses only for equality, so lowering
+    # every channel of the trees by one moves each word one bank down and leaves the schedule
+    # unchanged. The group is the only one in its level, so each level must take the same busy cycles.
+    s.label("four trees on one group, rotated through the six banks, with equal busy cycles")
+    group_image = ramp_image(lanes, lanes + 7, 64)
+    filters = [hm.Filter(0, (0, 0, 0, 0, 1, 0, 0, 0, 0), 0) for _ in range(hm.FILTERS)]
+    trees = bank_trees(hm.filter_cells(hm.cell_values(group_image), filters), lanes)
+    s.words(hm.filter_packet(filters))
+    s.words(hm.count_packet(len(trees)))
+    for shift in range(6):
+        rows = []
+        for tree in trees:
+            rows += hm.tree_rows(rotated_tree(tree, shift))
+        s.words(hm.tree_packet(rows))
+        s.drain()
+        s.mark()
+        s.image_level(10 + shift, group_image)
+        s.drain()
+        s.op(OP_SET, (7 << 24) | (1 if shift else 0))
     return s
 
 
