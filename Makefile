@@ -166,7 +166,7 @@ xsim:
 
 # the landing checks
 ci: model
-	signoff run signoff/harmonium.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) xsim
 	$(MAKE) ci-flow
 	$(MAKE) early
@@ -204,7 +204,7 @@ $(STAMPS)/repair: $(FLOW)/05_cts.odb FORCE
 	$(call stamp,flow/repair.tcl flow/config/repair.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/05_cts.odb,openroad -version)
 
 $(STAMPS)/global_route: $(FLOW)/06_repair.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
+	$(call stamp,flow/global_route.tcl flow/config/route.tcl flow/config/repair.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
 
 $(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
 	$(call stamp,flow/detail_route.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)

@@ -9,8 +9,7 @@ set clock_tree_built 1
 read_constraints $sdc_func
 
 set reports $build/reports
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_end_iter $route_iterations -output_drc $reports/08_route_drc.rpt -verbose 1]
+set route_options [list -droute_end_iter $route_iterations -output_drc $reports/08_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # antennas

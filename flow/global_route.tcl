@@ -1,13 +1,11 @@
 source flow/common.tcl
 source flow/config/route.tcl
+source flow/config/repair.tcl
 
 read_db $build/06_repair.odb
 read_libraries
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-estimate_parasitics -placement
-set clock_tree_built 1
-read_constraints $sdc_func
 set block [ord::get_db_block]
 
 # port diodes
@@ -43,6 +41,22 @@ foreach {layer adjustment} $layer_adjustments {
 set reports $build/reports
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $reports/07_congestion.rpt -verbose
+
+# hold on the global routes
+# Routed clock wires are faster than the placement estimate, and unevenly so
+# across the tree, which opens hold misses at the fast corner. Hold is repaired
+# again on the routes' parasitics, and the moved cells are routed incrementally.
+# The constraints are read only now, because the port budgets count from the
+# routed mean arrival, and because an estimate made before the diodes went in
+# leaves stale parasitics that stop repair_timing (EST-0104).
+estimate_parasitics -global_routing
+set clock_tree_built 1
+read_constraints $sdc_func
+report_corner_slack "global_route: before hold repair" func
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/07_congestion_hold.rpt
 
 # antennas by the global routes
 repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin

@@ -1,9 +1,10 @@
 # setup
-# Each pass visits every failing endpoint once. A pass took 13 minutes on an
-# RTL that missed by 10 ns; SETUP_PASSES shortens a trial run.
+# Each pass visits every failing endpoint once, and one pass took 13 minutes
+# on an RTL that missed by 10 ns. Two passes keep the stage under 40 minutes
+# while the RTL still misses by several ns. SETUP_PASSES overrides the count.
 set setup_margin 0.05
 set repair_tns_percent 100
-set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 10}]
+set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 2}]
 
 # hold
 # The margin covers the step from placement estimates to extracted wires.
