@@ -42,17 +42,16 @@ set reports $build/reports
 global_route -congestion_iterations $congestion_iterations \
     -congestion_report_file $reports/07_congestion.rpt -verbose
 
-# hold on the global routes
-# Routed clock wires are faster than the placement estimate, and unevenly so
-# across the tree, which opens hold misses at the fast corner. Hold is repaired
-# again on the routes' parasitics, and the moved cells are routed incrementally.
-# The constraints are read only now, because the port budgets count from the
-# routed mean arrival, and because an estimate made before the diodes went in
-# leaves stale parasitics that stop repair_timing (EST-0104).
+# repair on the global routes
+# Nets that pass a macro are routed around it, and routed clock wires are faster
+# than their estimate, so slew, capacitance and hold are repaired again here.
+# The constraints are read only now, because an estimate made before the port
+# diodes went in would be stale and stop the repair (EST-0104).
 estimate_parasitics -global_routing
 set clock_tree_built 1
 read_constraints $sdc_func
-report_corner_slack "global_route: before hold repair" func
+report_corner_slack "global_route: before repair" func
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

@@ -1,7 +1,6 @@
 # setup
-# Each pass visits every failing endpoint once, and one pass took 13 minutes
-# on an RTL that missed by 10 ns. Two passes keep the stage under 40 minutes
-# while the RTL still misses by several ns. SETUP_PASSES overrides the count.
+# Each pass visits every failing endpoint once. Two passes took five minutes
+# while the RTL missed by 6 ns, and SETUP_PASSES can raise the count.
 set setup_margin 0.05
 set repair_tns_percent 100
 set setup_passes [expr {[info exists ::env(SETUP_PASSES)] ? $::env(SETUP_PASSES) : 2}]
