@@ -68,3 +68,50 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "test_mode"
 driver = "sg13g2_buf_4"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk_pix tree to the clk_core tree"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_data[26]", "pix_data[27]"]
+reason = "ignored in every word kind of the pixel stream (Interface, pixel stream words)"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "core reset input, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_pix_reset.stage1", "u_pix_reset.stage2"]
+reason = "pixel reset input, asserted asynchronously and released through the pixel reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_pix_reset.stage2"]
+reason = "each domain's reset crosses into the other domain's reset synchronizer, so a port stays closed while the logic behind it is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_fifo.read_gray", "u_pix_fifo.write_gray"]
+stages = 4
+reason = "Gray-coded FIFO pointers, four stages so that the pointers cross after the crossed resets"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pix_fifo.g_word[*].word"]
+to = ["scan_out"]
+reason = "the last flop of scan chain 7 holds a FIFO word; scan_out carries data only in shift mode, where clk_scan drives both trees"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pix_fifo.g_word[*].word"]
+to = ["u_pix_fifo.g_slot[*].slot"]
+reason = "a FIFO word is read only after the synchronized write pointer has passed it"
