@@ -27,8 +27,8 @@ set core [$block getCoreArea]
 # utilization
 # The outline is sized for the target with the layout's cell area. After global
 # placement the design lacks the clock tree and the repair and hold buffers,
-# which add 15 to 20% of cell area on this kit, so it must lie where its cells
-# grown by 15 to 20% meet the target, within a point. After detailed placement
+# which added 26% of cell area in the second full pass, so it must lie where its
+# cells grown by 15 to 27% meet the target, within a point. After detailed placement
 # the repair buffers are in, and it may lie anywhere from there up to the
 # target. A final layout must lie within a point of the target.
 set cells 0.0
@@ -47,7 +47,7 @@ set measured [expr {100 * ($cells + $macros) / $core_area}]
 set target [expr {100 * $utilization}]
 set macro_share [expr {100 * $macros / $core_area}]
 set cell_share [expr {$target - $macro_share}]
-set low [expr {$macro_share + $cell_share / 1.20 - 1.0}]
+set low [expr {$macro_share + $cell_share / 1.27 - 1.0}]
 set high [expr {$macro_share + $cell_share / 1.15 + 1.0}]
 if {$stage eq "placed"} {
     set high $target

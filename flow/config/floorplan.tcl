@@ -1,10 +1,8 @@
 # outline
 # The core holds the macros and the standard cells after layout at the target
-# utilization. cell_area_um2 is the layout's cell area without fill, an estimate
-# until the first routed pass sets it at RTL freeze: 1.39 mm2 at global
-# placement with scan flops at LANES = 6, plus 17.5% for the clock tree and
-# repair (15 to 20% on this kit).
-set cell_area_um2 1.63e6
+# utilization. cell_area_um2 is the routed cell area without fill of the second
+# full pass at RTL freeze (1,979,534 um2), rounded up.
+set cell_area_um2 1.98e6
 set utilization 0.56
 set aspect_ratio 1.5
 set core_margin 10.0
