@@ -51,5 +51,25 @@ Each run that decided something has a record in this folder. The table gives the
      - -
      - -
      - 1.64
+   * - flow_full (LANES = 6)
+     - 1ceab43
+     - routed, GDS, views, complete sign-off
+     - -2.350
+     - -746
+     - -0.085
+     - 0
+     - 0
+     - 1.89
+   * - full_pass_freeze (LANES = 6)
+     - 03f5c3a, scripts of de88a19
+     - routed, GDS, views, complete sign-off
+     - -1.619
+     - -10.8
+     - met
+     - 0
+     - 0
+     - 1.98
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).
+The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
+
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).

@@ -4,25 +4,33 @@ Harmonium-PDET is the pedestrian detector of a rear-view camera SoC. It takes th
 
 The specification is in doc/spec.rst, the port-level behaviour in doc/interface.rst and the review of the plan in doc/design_review.rst.
 
-Layout picture: not yet committed (no routed database exists yet).
+![Layout of the second full pass](runs/layout.png)
+
+The picture shows the routed layout of the second full pass (commit 03f5c3a, runs/full_pass_freeze.rst): six feature-store banks along the north and south edges, line_ram and row_ram in the west of the central band and the two tree memories in its east.
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and passes all ten bench runs against the reference model. The flow reaches detailed placement, and stage scripts for the clock tree, repair, routing, GDS and views exist but have not produced a routed database. No complete sign-off run has been made. Placed timing on clk_core misses by several nanoseconds in the tree engine's bank scheduler.
+The design is not signed off. The RTL is frozen at commit 03f5c3a. Its second full pass reached a routed database with no DRC marker, a GDS, all hand-off views and a complete sign-off run, which passes every check except slack, electrical, clocks and record (structure and crossings pass once the entries added after the run are in). Setup misses by 1.62 ns at the slow corner on 35 endpoints, for one cause: long nets routed round macros were not repaired on the routes. The outline was derived again from that pass and has not yet been built.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
-| about 32,000 cells, LANES 6 to 10 | 60,481 logic cells at LANES = 6, buffers and ties aside (tree engine about 3,800 a lane against 1,200 planned); signoff size passes | make synth at commit bb55900; runs/synth_first.rst | open: about twice the plan |
-| tree engine at most 5.0 cycles per tree (bench_tree_cycles) | 4.68 at LANES = 6 (schedule model 4.64) | signoff bench run, commit 9f5f73a; runs/schedule_model.rst | met on the RTL |
-| one pixel per clk_pix at every width | pixel_rate passes; FIFO count at most 9 of 16 | bench at commit bb55900 | met in simulation |
-| bench against the model | 10 of 10 runs pass; coverage passes; mutants 2 of 2 with 5 survivors | signoff --only lock,design,bench,mutants,coverage at commit bb55900 | met; survivors being answered |
-| setup at the slow corner, clk_core 8.695 ns | placed WNS -8.24 ns before repair at LANES = 8 (tree engine bank scheduler into the bank SRAM inputs); restructured scheduler copies outside the RTL reached -5.7 ns | runs/place_first.rst, commit 512b633 | open: the tree engine needs more pipelining |
-| setup at the slow corner, clk_pix 13.468 ns | placed WNS +4.23 ns | runs/place_first.rst | met at placement |
-| outline width 1.5 x height, 56% utilization | 2920 x 1947 um die, 51.8% at global placement (LANES = 6) | make ci-flow at commit 1beab47 | estimate, fixed at RTL freeze |
-| hold at slow and fast, hold buffers under 8% | not measured | | open |
-| static IR drop within 2.5% | not measured | | open |
-| Metal1 to TopMetal1 only | no routing yet | | open |
-| no banned cell in netlist and GDS | synthesized netlist passes scripts/check_cells.py | runs/check_cells.rst | netlist only |
+| about 32,000 cells, LANES 6 to 10 | 58,378 logic cells at LANES = 6, buffers and ties aside; signoff size passes (at most 64,000) | make synth at 03f5c3a; runs/synth_mapping.rst | open: about 1.8 times the plan |
+| tree engine at most 5.0 cycles per tree | 4.74 for a group of six windows (bench_tree_cycles), which is 6.32 for eight windows | signoff bench at 03f5c3a; design review R1 | met as read per group of LANES windows |
+| one pixel per clk_pix at every width | pixel_rate passes with pix_ready held high | signoff bench at 03f5c3a | met in simulation |
+| bench against the model, coverage, mutants | 10 of 10 runs; lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20 | complete sign-off run at 03f5c3a (runs/full_pass_freeze.rst), runs/mutants.rst | met |
+| setup at the slow corner, clk_core 8.695 ns, 5% OCV | placed -2.11 ns before repair; signoff -1.619 ns, 35 endpoints, TNS -10.8 ns | runs/full_pass_freeze.rst | open: repair on the routes added since |
+| setup at the slow corner, clk_pix 13.468 ns | placed +5.04 ns; met at sign-off | runs/full_pass_freeze.rst | met |
+| hold at slow and fast, both modes | met at sign-off | runs/full_pass_freeze.rst | met |
+| hold buffers under 8% of cell area | 2.37% (5,171 buffers) | check-hold-buffers on the second pass | met |
+| outline width 1.5 x height, 56% utilization | second pass 2920 x 1947 um at 62.4%; outline fixed at freeze to 3073.14 x 2048.76 um (6.30 mm2 die) | runs/full_pass_freeze.rst; doc/spec.rst, Floorplan | open: not yet built at the new outline |
+| clock skew and clock pin slew | skew 0.565 ns on clk_core (0.300 allowed); clock pin slew 0.296 ns at typical (0.150 allowed) | check-skew, signoff clocks | open |
+| slew and capacitance limits | 174 slew and 122 capacitance pins over at slow | signoff electrical | open |
+| static IR drop within 2.5% per rail | signoff ir passes | complete sign-off run at 03f5c3a | met |
+| Metal1 to TopMetal1 only, DRC, LVS, antennas | routing, antenna and lvs pass; drc in the table of runs/full_pass_freeze.rst | complete sign-off run at 03f5c3a | see the record |
+| no banned cell in netlist and GDS | none | check-final-cells on the second pass | met |
+| scan: 8 chains, shift through the final netlist | 8 chains of 1,888 or 1,889 flops, one lockup latch | scan-shift on the second pass | met |
+
+Open items stand in signoff/pending with their figures.
 
 ## Tools
 
@@ -34,7 +42,7 @@ The project needs the machine's `signoff` command (its sign-off), Yosys with rea
 make ci
 ```
 
-It runs the model's unit tests, `signoff run signoff/harmonium.toml --only lock,design,bench,mutants`, the four-state reset simulation, the flow through global placement with its checks (restricted cells, unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets, each also seen to fail on a bad input) and `signoff run --early` on the placed database.
+It runs the model's unit tests, `signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the flow through global placement with its checks (restricted cells, unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets, each also seen to fail on a bad input) and `signoff run --early` on the placed database.
 
 ## Layout of the repository
 
@@ -51,4 +59,4 @@ It runs the model's unit tests, `signoff run signoff/harmonium.toml --only lock,
 | runs/ | run records |
 | doc/ | specification, interface, design review |
 
-`make cases` regenerates the reference data and the bench cases, `make model-schedule` the schedule figures, and `make place` builds the placed database under build/.
+`make cases` regenerates the reference data and the bench cases and `make model-schedule` the schedule figures. `make place` builds the placed database under build/, `make views` the routed database, GDS and hand-off views, and `make signoff` runs the complete sign-off and the project's own checks on them.
