@@ -57,9 +57,9 @@ Sign-off
    * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl
      - pass
      - bench_tree_cycles 4.74; mutants 27 of 30 and 19 of 20
-   * - placement, macros, grid, routing, antenna, power, ir, lvs
+   * - placement, macros, grid, routing, antenna, power, ir, drc, lvs, goals
      - pass
-     - SRAMs taken as black boxes by lvs
+     - power 128.79 mW; drc and lvs take the SRAMs as black boxes, and drc checked no density; drc took 67 minutes
    * - corners, parasitics, sdc, constrained, exceptions
      - pass
      -

@@ -25,8 +25,8 @@ The design is not signed off. The RTL is frozen at commit 03f5c3a. Its second fu
 | outline width 1.5 x height, 56% utilization | second pass 2920 x 1947 um at 62.4%; outline fixed at freeze to 3073.14 x 2048.76 um (6.30 mm2 die) | runs/full_pass_freeze.rst; doc/spec.rst, Floorplan | open: not yet built at the new outline |
 | clock skew and clock pin slew | skew 0.565 ns on clk_core (0.300 allowed); clock pin slew 0.296 ns at typical (0.150 allowed) | check-skew, signoff clocks | open |
 | slew and capacitance limits | 174 slew and 122 capacitance pins over at slow | signoff electrical | open |
-| static IR drop within 2.5% per rail | signoff ir passes | complete sign-off run at 03f5c3a | met |
-| Metal1 to TopMetal1 only, DRC, LVS, antennas | routing, antenna and lvs pass; drc in the table of runs/full_pass_freeze.rst | complete sign-off run at 03f5c3a | see the record |
+| static IR drop within 2.5% per rail | signoff ir passes (power 128.8 mW) | complete sign-off run at 03f5c3a | met |
+| Metal1 to TopMetal1 only, DRC, LVS, antennas | routing, antenna, drc and lvs pass (SRAM insides black boxes, density not checked) | complete sign-off run at 03f5c3a | met |
 | no banned cell in netlist and GDS | none | check-final-cells on the second pass | met |
 | scan: 8 chains, shift through the final netlist | 8 chains of 1,888 or 1,889 flops, one lockup latch | scan-shift on the second pass | met |
 
