@@ -185,12 +185,13 @@ VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS)/harmonium_$(corner).lib) $
 	$(VIEWS)/harmonium_func.sdc $(VIEWS)/harmonium_shift.sdc \
 	$(VIEWS)/harmonium.gds $(VIEWS)/harmonium.v $(VIEWS)/harmonium_pg.v $(VIEWS)/harmonium.spef
 
-.PHONY: cts repair global-route route fill final gds views picture signoff check-final-cells
+.PHONY: cts repair global-route route eco fill final gds views picture signoff check-final-cells
 
 cts: $(FLOW)/05_cts.odb
 repair: $(FLOW)/06_repair.odb
 global-route: $(FLOW)/07_global_route.odb
 route: $(FLOW)/08_detail_route.odb
+eco: $(FLOW)/08_eco.odb
 fill: $(FLOW)/09_fill.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
@@ -201,16 +202,19 @@ $(STAMPS)/cts: $(FLOW)/04_detail_place.odb FORCE
 	$(call stamp,flow/cts.tcl flow/config/cts.tcl flow/config/floorplan.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/04_detail_place.odb,openroad -version)
 
 $(STAMPS)/repair: $(FLOW)/05_cts.odb FORCE
-	$(call stamp,flow/repair.tcl flow/config/repair.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/05_cts.odb,openroad -version)
+	$(call stamp,flow/repair.tcl flow/config/repair.tcl flow/config/place.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/05_cts.odb,openroad -version)
 
 $(STAMPS)/global_route: $(FLOW)/06_repair.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/config/route.tcl flow/config/repair.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
+	$(call stamp,flow/global_route.tcl flow/config/route.tcl flow/config/repair.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
 
 $(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
-	$(call stamp,flow/detail_route.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
+	$(call stamp,flow/detail_route.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
 
-$(STAMPS)/fill: $(FLOW)/08_detail_route.odb FORCE
-	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_detail_route.odb,openroad -version)
+$(STAMPS)/eco: $(FLOW)/08_detail_route.odb FORCE
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
+
+$(STAMPS)/fill: $(FLOW)/08_eco.odb FORCE
+	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_eco.odb,openroad -version)
 
 $(STAMPS)/final: $(FLOW)/09_fill.odb FORCE
 	$(call stamp,flow/final.tcl flow/config/route.tcl $(PHYSICAL) $(RCX) $(FLOW)/09_fill.odb,openroad -version)
@@ -219,6 +223,14 @@ $(FLOW)/05_cts.odb: $(STAMPS)/cts
 $(FLOW)/07_global_route.odb: $(STAMPS)/global_route
 $(FLOW)/08_detail_route.odb: $(STAMPS)/detail_route
 $(FLOW)/09_fill.odb: $(STAMPS)/fill
+
+# The ECO repairs on wires extracted in a session of their own.
+$(FLOW)/08_eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	EXTRACT_STAGE=08_detail_route $(OPENROAD) flow/extract.tcl > $(LOGS)/08_extract.log 2>&1 \
+		|| { tail -20 $(LOGS)/08_extract.log; exit 1; }
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/08_eco.log 2>&1 || { tail -20 $(LOGS)/08_eco.log; exit 1; }
+	grep -E "^eco: " $(LOGS)/08_eco.log
 
 # Repair takes one session a mode, functional first.
 $(FLOW)/06_repair.odb: $(STAMPS)/repair

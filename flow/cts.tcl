@@ -3,7 +3,8 @@ source flow/config/floorplan.tcl
 source flow/config/place.tcl
 source flow/config/cts.tcl
 read_stage $build/04_detail_place.odb
-set_routing_layers -signal $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -328,20 +329,25 @@ foreach name [dict keys $srams] {
     [$buffer findITerm X] connect $net
     $pin connect $net
 
-    # estimated delay of the two buffers and 0.2 ns a millimetre of wire
+    # The tap is the latest one within reach whose estimate (two buffers and
+    # 0.2 ns a millimetre of wire) is not after the target, and the rest is
+    # padded. The reach keeps the wire short, because its delay grows with the
+    # square of its length and a far tap was found 1.2 ns later than estimated.
     set ceiling 1e9
     for {set try 1} {$try <= 4} {incr try} {
         set best ""
-        foreach tap $taps {
-            lassign $tap arrival tap_net tap_x tap_y
-            if {$arrival >= $ceiling} {
-                continue
-            }
-            set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-            set estimate [expr {$arrival + 0.25 + 0.0002 * $distance}]
-            set cost [expr {abs($estimate - $target) + 0.0001 * $distance}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $arrival $tap_net $tap_x $tap_y]
+        for {set reach $sram_tap_reach} {$best eq "" && $reach < 8 * $sram_tap_reach} {set reach [expr {2 * $reach}]} {
+            foreach tap $taps {
+                lassign $tap arrival tap_net tap_x tap_y
+                set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+                set estimate [expr {$arrival + 0.25 + 0.0002 * $distance}]
+                if {$arrival >= $ceiling || $distance > $reach || $estimate > $target + $sram_clock_tolerance} {
+                    continue
+                }
+                set cost [expr {$target - $estimate + 0.0001 * $distance}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $arrival $tap_net $tap_x $tap_y]
+                }
             }
         }
         if {$best eq ""} {

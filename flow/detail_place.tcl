@@ -16,11 +16,22 @@ foreach port {scan_en test_mode} {
 repair_design
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# placed timing at the slow corner, before and after setup repair
+set reports $build/reports
+report_clock_slack $reports/04_timing_summary_unrepaired.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $reports/04_timing_setup_unrepaired.rpt
+
+# Long wires between the tree engine's units are left to gates of the smallest
+# drive by synthesis. They are sized and buffered here, with ideal clocks, so
+# that the tree is built on a netlist that nearly meets timing.
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_passes $place_setup_passes
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# placed timing at the slow corner
-set reports $build/reports
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
     > $reports/04_timing_setup.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $reports/04_timing_hold.rpt

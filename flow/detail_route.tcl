@@ -1,10 +1,11 @@
 source flow/common.tcl
 source flow/config/route.tcl
+source flow/config/cts.tcl
 
 read_db $build/07_global_route.odb
 read_libraries
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 set clock_tree_built 1
 read_constraints $sdc_func
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/config/route.tcl
 
-read_db $build/08_detail_route.odb
+read_db $build/08_eco.odb
 read_libraries
 
 filler_placement $fill_cells

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/config/place.tcl
 source flow/config/repair.tcl
+source flow/config/cts.tcl
 
 # One mode a session, because the port budgets of both modes can't be loaded
 # together. Functional mode runs first and shift mode repairs on its result.
@@ -13,7 +14,8 @@ set sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
 read_db $build/$source.odb
 read_libraries
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $routing_layers -clock $clock_layers
 estimate_parasitics -placement
 set clock_tree_built 1
 read_constraints $sdc

@@ -1,3 +1,11 @@
+# clock wires
+# Clock nets are routed on Metal4 and Metal5 and estimated as Metal4. On Metal2
+# and Metal3 a leaf net that spans half a millimetre slows the edge at its far
+# registers past the clock slew limit, and the tree would be balanced against
+# wire delays that the routed clock does not have.
+set clock_layers Metal4-Metal5
+set clock_wire_layer Metal4
+
 # tree builder
 # Liberty's fanout limit of 8 binds the leaves as well.
 set clock_root_buffer sg13g2_buf_16
@@ -15,9 +23,10 @@ set clock_buffer_distance 300
 set pad_buffer sg13g2_buf_2
 set pad_delay 0.11
 set pad_delay_buffer 0.16
-set balance_passes 1
+set balance_passes 2
 
 # SRAM clock pins
 set sram_clock_lead 0.4
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_tolerance 0.06
+set sram_tap_reach 400

@@ -13,3 +13,7 @@ set hold_buffer_percent 10
 # electrical
 set slew_margin 10
 set cap_margin 10
+
+# ECO on the routed database
+set eco_setup_margin 0.05
+set eco_setup_passes 4
