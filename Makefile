@@ -208,10 +208,10 @@ $(STAMPS)/global_route: $(FLOW)/06_repair.odb FORCE
 	$(call stamp,flow/global_route.tcl flow/config/route.tcl flow/config/repair.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
 
 $(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
-	$(call stamp,flow/detail_route.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
+	$(call stamp,flow/detail_route.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
 
 $(STAMPS)/eco: $(FLOW)/08_detail_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
 
 $(STAMPS)/fill: $(FLOW)/08_eco.odb FORCE
 	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_eco.odb,openroad -version)
@@ -225,12 +225,17 @@ $(FLOW)/08_detail_route.odb: $(STAMPS)/detail_route
 $(FLOW)/09_fill.odb: $(STAMPS)/fill
 
 # The ECO repairs on wires extracted in a session of their own.
+# The second round mends what the first one's new wires changed, mostly hold.
 $(FLOW)/08_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	EXTRACT_STAGE=08_detail_route $(OPENROAD) flow/extract.tcl > $(LOGS)/08_extract.log 2>&1 \
-		|| { tail -20 $(LOGS)/08_extract.log; exit 1; }
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/08_eco.log 2>&1 || { tail -20 $(LOGS)/08_eco.log; exit 1; }
-	grep -E "^eco: " $(LOGS)/08_eco.log
+	for round in 08_detail_route:08_eco_1 08_eco_1:08_eco; do \
+		source=$${round%%:*}; target=$${round##*:}; \
+		EXTRACT_STAGE=$$source $(OPENROAD) flow/extract.tcl > $(LOGS)/$${source}_extract.log 2>&1 \
+			|| { tail -20 $(LOGS)/$${source}_extract.log; exit 1; }; \
+		ECO_SOURCE=$$source ECO_TARGET=$$target $(OPENROAD) flow/eco.tcl > $(LOGS)/$$target.log 2>&1 \
+			|| { tail -20 $(LOGS)/$$target.log; exit 1; }; \
+		grep -E "^eco: " $(LOGS)/$$target.log; \
+	done
 
 # Repair takes one session a mode, functional first.
 $(FLOW)/06_repair.odb: $(STAMPS)/repair

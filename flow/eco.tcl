@@ -2,16 +2,21 @@ source flow/common.tcl
 source flow/config/route.tcl
 source flow/config/cts.tcl
 source flow/config/repair.tcl
+source flow/routing.tcl
 
-read_db $build/08_detail_route.odb
+# Each round repairs on the wires extracted from the last one.
+set source_stage $::env(ECO_SOURCE)
+set target_stage $::env(ECO_TARGET)
+read_db $build/$source_stage.odb
 read_libraries
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
-read_spef $build/08_detail_route.spef
+estimate_parasitics -placement
+read_spef $build/$source_stage.spef
 set clock_tree_built 1
 read_constraints $sdc_func
-report_corner_slack "eco: before" func
+report_corner_slack "eco: $source_stage" func
 set block [ord::get_db_block]
 
 # Each net's pins with their cells' masters and places, to find the nets
@@ -40,9 +45,45 @@ foreach inst [$block getInsts] {
 }
 
 # repairs on the extracted wires
-# Nets that a repair changes are estimated from their global routes.
+# Nets that a repair changes lose their extracted wires and are estimated from
+# placement, since the estimate was made before the SPEF was read.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# A net routed round a macro is much longer than its Steiner tree, and
+# repair_design, which sizes by that tree, leaves it over the slew or
+# capacitance limit. Each such net gets a strong buffer beside its driver.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+set detour_nets {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+    # A macro's bus pin is found as written, and a flop's escaped name with
+    # its brackets escaped.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin ne ""} {
+        lappend detour_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+set detour_nets [lsort -unique $detour_nets]
+set detour_serial 0
+foreach name $detour_nets {
+    set net [get_nets [string map {[ \\[ ] \\]} $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver_name [get_full_name $driver]
+    if {$driver eq "" || [string match */GCLK $driver_name] || [regexp {^(clkbuf|clock_|delaybuf|sram_clock)} $driver_name]} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    incr detour_serial
+    insert_buffer -buffer_cell $detour_buffer -net $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name detour_buffer_$detour_serial -net_name detour_net_$detour_serial
+}
+puts "eco: $detour_serial nets over the slew or capacitance limit buffered at their drivers"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
     -max_passes $eco_setup_passes -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -79,30 +120,9 @@ dict for {name pins} $after {
     incr stale
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $stale nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/08_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${target_stage}_congestion.rpt
 
-# routing
-set reports $build/reports
-set route_options [list -droute_end_iter $route_iterations -output_drc $reports/08_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-
-set round 0
-while {[set violations [check_antennas]] > 0 && $round < $antenna_rounds} {
-    incr round
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    global_connect
-    detailed_route {*}$route_options
-}
-check_antennas -report_file $reports/08_eco_antennas.rpt
-puts "eco: $violations nets over the antenna ratio after $round repair rounds"
-
-set markers 0
-if {[file exists $reports/08_eco_drc.rpt]} {
-    set channel [open $reports/08_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "eco: $markers DRC markers"
+route_with_antennas eco $build/reports/$target_stage
 
 report_area eco
-save_stage 08_eco
+save_stage $target_stage
