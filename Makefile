@@ -179,7 +179,7 @@ clean:
 FORCE:
 
 # clock tree, repair, routing and hand-off views
-RCX := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS := $(FLOW)/views
 VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS)/harmonium_$(corner).lib) $(VIEWS)/harmonium.lef \
 	$(VIEWS)/harmonium_func.sdc $(VIEWS)/harmonium_shift.sdc \
@@ -211,13 +211,13 @@ $(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
 	$(call stamp,flow/detail_route.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
 
 $(STAMPS)/eco: $(FLOW)/08_detail_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
 
 $(STAMPS)/fill: $(FLOW)/08_eco.odb FORCE
 	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_eco.odb,openroad -version)
 
 $(STAMPS)/final: $(FLOW)/09_fill.odb FORCE
-	$(call stamp,flow/final.tcl flow/config/route.tcl $(PHYSICAL) $(RCX) $(FLOW)/09_fill.odb,openroad -version)
+	$(call stamp,flow/final.tcl flow/extraction.tcl flow/config/route.tcl $(PHYSICAL) $(RCX) $(FLOW)/09_fill.odb,openroad -version)
 
 $(FLOW)/05_cts.odb: $(STAMPS)/cts
 $(FLOW)/07_global_route.odb: $(STAMPS)/global_route
@@ -246,7 +246,7 @@ $(FLOW)/06_repair.odb: $(STAMPS)/repair
 		grep -E "^repair: " $(LOGS)/06_repair_$$mode.log; \
 	done
 
-$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.spef &: $(STAMPS)/final
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.spef $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef &: $(STAMPS)/final
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/10_final.log 2>&1 || { tail -20 $(LOGS)/10_final.log; exit 1; }
 	grep -E "^final: " $(LOGS)/10_final.log
@@ -260,7 +260,7 @@ $(FLOW)/final.gds: $(STAMPS)/gds
 	grep -E "^gds: " $(LOGS)/11_gds.log
 
 # One session a corner for the timing models, and one a mode for the SDC.
-$(VIEW_FILES) &: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final_pg.v flow/views.tcl
+$(VIEW_FILES) &: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final_pg.v flow/views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	for view in func:slow func:typ func:fast shift:typ; do \
 		VIEW_MODE=$${view%%:*} VIEW_CORNER=$${view##*:} $(OPENROAD) flow/views.tcl > $(LOGS)/12_views_$${view/:/_}.log 2>&1 \

@@ -3,6 +3,7 @@ source flow/config/route.tcl
 source flow/config/cts.tcl
 source flow/config/repair.tcl
 source flow/routing.tcl
+source flow/extraction.tcl
 
 # Each round repairs on the wires extracted from the last one.
 set source_stage $::env(ECO_SOURCE)
@@ -13,7 +14,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 estimate_parasitics -placement
-read_spef $build/$source_stage.spef
+read_corner_spefs $build/$source_stage
 set clock_tree_built 1
 read_constraints $sdc_func
 report_corner_slack "eco: $source_stage" func
@@ -56,6 +57,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set text [sta::redirect_string_end]
+set detour_buffer sg13g2_buf_8
 set detour_nets {}
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
     # A macro's bus pin is found as written, and a flop's escaped name with

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/config/route.tcl
+source flow/extraction.tcl
 
 read_db $build/09_fill.odb
 read_libraries
@@ -15,10 +16,8 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $build/final_pg.v
 puts "final: wrote $build/final.odb, final.def, final.v and final_pg.v"
 
 # parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_corners $build/final
+read_corner_spefs $build/final
 
 # Constraints come after the parasitics, so that the port budgets count from
 # the register nearest the extracted mean arrival.

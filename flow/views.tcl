@@ -14,7 +14,11 @@ file mkdir $views
 
 read_db $build/final.odb
 read_libraries
-read_spef $build/final.spef
+if {$corner eq "typ"} {
+    read_spef $build/final.spef
+} else {
+    read_spef $build/final_$corner.spef
+}
 set clock_tree_built 1
 read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
 report_corner_slack views $mode

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extraction.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final.odb"}]
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
@@ -25,8 +26,8 @@ read_constraints $sdc
 unset_timing_derate
 
 # parasitics
-# A routed database is extracted with the platform's rules and a placed one is
-# estimated. extract_parasitics leaves the timer unannotated until its SPEF is
+# A routed database is extracted as in the flow's final stage and a placed one
+# is estimated. extract_parasitics leaves the timer unannotated until its SPEF is
 # read back.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set routed 0
@@ -37,11 +38,9 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     file mkdir build/checks
-    write_spef build/checks/check_skew_$mode.spef
-    read_spef build/checks/check_skew_$mode.spef
+    extract_corners build/checks/check_skew_$mode
+    read_corner_spefs build/checks/check_skew_$mode
 } else {
     estimate_parasitics -placement
 }

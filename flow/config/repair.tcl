@@ -17,4 +17,3 @@ set cap_margin 10
 # ECO on the routed database
 set eco_setup_margin 0.05
 set eco_setup_passes 4
-set detour_buffer sg13g2_buf_8
