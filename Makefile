@@ -225,14 +225,15 @@ $(FLOW)/08_detail_route.odb: $(STAMPS)/detail_route
 $(FLOW)/09_fill.odb: $(STAMPS)/fill
 
 # The ECO repairs on wires extracted in a session of their own.
-# The second round mends what the first one's new wires changed, mostly hold.
+# The second round mends what the first one's new wires changed, mostly hold,
+# and the third repairs hold in shift mode.
 $(FLOW)/08_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	for round in 08_detail_route:08_eco_1 08_eco_1:08_eco; do \
-		source=$${round%%:*}; target=$${round##*:}; \
+	for round in 08_detail_route:08_eco_1:func 08_eco_1:08_eco_2:func 08_eco_2:08_eco:shift; do \
+		IFS=: read source target mode <<< $$round; \
 		EXTRACT_STAGE=$$source $(OPENROAD) flow/extract.tcl > $(LOGS)/$${source}_extract.log 2>&1 \
 			|| { tail -20 $(LOGS)/$${source}_extract.log; exit 1; }; \
-		ECO_SOURCE=$$source ECO_TARGET=$$target $(OPENROAD) flow/eco.tcl > $(LOGS)/$$target.log 2>&1 \
+		ECO_SOURCE=$$source ECO_TARGET=$$target ECO_MODE=$$mode $(OPENROAD) flow/eco.tcl > $(LOGS)/$$target.log 2>&1 \
 			|| { tail -20 $(LOGS)/$$target.log; exit 1; }; \
 		grep -E "^eco: " $(LOGS)/$$target.log; \
 	done

@@ -15,9 +15,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 estimate_parasitics -placement
 read_corner_spefs $build/$source_stage
+# Functional rounds repair everything. A shift round repairs hold in shift
+# mode, where one tester clock times the paths between the two trees.
+set mode $::env(ECO_MODE)
 set clock_tree_built 1
-read_constraints $sdc_func
-report_corner_slack "eco: $source_stage" func
+read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
+report_corner_slack "eco: $source_stage" $mode
 set block [ord::get_db_block]
 
 # Each net's pins with their cells' masters and places, to find the nets
@@ -58,6 +61,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set text [sta::redirect_string_end]
 set detour_buffer sg13g2_buf_8
+set sram_output_load 0.064
 set detour_nets {}
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
     # A macro's bus pin is found as written, and a flop's escaped name with
@@ -68,6 +72,21 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLA
     }
     if {$pin ne ""} {
         lappend detour_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+
+# SRAM outputs are held to nine tenths of their limit, because sign-off's
+# extraction reads up to 1% over this one on some of them.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {[regexp {Total capacitance: \S*?-?([0-9.]+)\n} $text match load] && $load > 0.9 * $sram_output_load} {
+        lappend detour_nets [get_full_name $net]
     }
 }
 set detour_nets [lsort -unique $detour_nets]
@@ -86,8 +105,10 @@ foreach name $detour_nets {
         -buffer_name detour_buffer_$detour_serial -net_name detour_net_$detour_serial
 }
 puts "eco: $detour_serial nets over the slew or capacitance limit buffered at their drivers"
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
-    -max_passes $eco_setup_passes -skip_buffer_removal
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
+        -max_passes $eco_setup_passes -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Only new and resized cells are legalized. Every other cell is locked, so

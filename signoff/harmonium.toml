@@ -99,16 +99,16 @@ from = ["u_core_reset.stage2", "u_pix_reset.stage2"]
 reason = "each domain's reset crosses into the other domain's reset synchronizer, so a port stays closed while the logic behind it is in reset"
 
 [[crossing]]
+scheme = "other"
+from = ["u_pix_fifo.write_gray"]
+to = ["scan_out"]
+reason = "the last flop of scan chain 7 holds a bit of the FIFO write pointer; scan_out carries data only in shift mode, where clk_scan drives both trees"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_pix_fifo.read_gray", "u_pix_fifo.write_gray"]
 stages = 4
 reason = "Gray-coded FIFO pointers, four stages so that the pointers cross after the crossed resets"
-
-[[crossing]]
-scheme = "other"
-from = ["u_pix_fifo.g_word[*].word"]
-to = ["scan_out"]
-reason = "the last flop of scan chain 7 holds a FIFO word; scan_out carries data only in shift mode, where clk_scan drives both trees"
 
 [[crossing]]
 scheme = "qualified"
