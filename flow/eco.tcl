@@ -52,60 +52,64 @@ foreach inst [$block getInsts] {
 # Nets that a repair changes lose their extracted wires and are estimated from
 # placement, since the estimate was made before the SPEF was read.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# A net routed round a macro is much longer than its Steiner tree, and
-# repair_design, which sizes by that tree, leaves it over the slew or
-# capacitance limit. Each such net gets a strong buffer beside its driver.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set text [sta::redirect_string_end]
-set detour_buffer sg13g2_buf_8
-set sram_output_load 0.064
-set detour_nets {}
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
-    # A macro's bus pin is found as written, and a flop's escaped name with
-    # its brackets escaped.
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$pin ne ""} {
-        lappend detour_nets [get_full_name [get_nets -of_objects $pin]]
-    }
-}
-
-# SRAM outputs are held to nine tenths of their limit, because sign-off's
-# extraction reads up to 1% over this one on some of them.
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        continue
-    }
-    sta::redirect_string_begin
-    report_net -digits 4 [get_full_name $net]
-    set text [sta::redirect_string_end]
-    if {[regexp {Total capacitance: \S*?-?([0-9.]+)\n} $text match load] && $load > 0.9 * $sram_output_load} {
-        lappend detour_nets [get_full_name $net]
-    }
-}
-set detour_nets [lsort -unique $detour_nets]
-set detour_serial 0
-foreach name $detour_nets {
-    set net [get_nets [string map {[ \\[ ] \\]} $name]]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set driver_name [get_full_name $driver]
-    if {$driver eq "" || [string match */GCLK $driver_name] || [regexp {^(clkbuf|clock_|delaybuf|sram_clock)} $driver_name]} {
-        continue
-    }
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-    incr detour_serial
-    insert_buffer -buffer_cell $detour_buffer -net $name \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name detour_buffer_$detour_serial -net_name detour_net_$detour_serial
-}
-puts "eco: $detour_serial nets over the slew or capacitance limit buffered at their drivers"
+# A shift round repairs hold only, since the functional paths are not timed in
+# it and a buffer it adds could slow one of them.
 if {$mode eq "func"} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+    # A net routed round a macro is much longer than its Steiner tree, and
+    # repair_design, which sizes by that tree, leaves it over the slew or
+    # capacitance limit. Each such net gets a strong buffer beside its driver.
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set detour_buffer sg13g2_buf_8
+    set sram_output_load 0.064
+    set detour_nets {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        # A macro's bus pin is found as written, and a flop's escaped name with
+        # its brackets escaped.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin ne ""} {
+            lappend detour_nets [get_full_name [get_nets -of_objects $pin]]
+        }
+    }
+
+    # SRAM outputs are held to nine tenths of their limit, because sign-off's
+    # extraction reads up to 1% over this one on some of them.
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_net -digits 4 [get_full_name $net]
+        set text [sta::redirect_string_end]
+        if {[regexp {Total capacitance: \S*?-?([0-9.]+)\n} $text match load] && $load > 0.9 * $sram_output_load} {
+            lappend detour_nets [get_full_name $net]
+        }
+    }
+    set detour_nets [lsort -unique $detour_nets]
+    set detour_serial 0
+    foreach name $detour_nets {
+        set net [get_nets [string map {[ \\[ ] \\]} $name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set driver_name [get_full_name $driver]
+        if {$driver eq "" || [string match */GCLK $driver_name] || [regexp {^(clkbuf|clock_|delaybuf|sram_clock)} $driver_name]} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        incr detour_serial
+        insert_buffer -buffer_cell $detour_buffer -net $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name detour_buffer_$detour_serial -net_name detour_net_$detour_serial
+    }
+    puts "eco: $detour_serial nets over the slew or capacitance limit buffered at their drivers"
+
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
         -max_passes $eco_setup_passes -skip_buffer_removal
 }

@@ -69,7 +69,25 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 1.98
+   * - full_pass_outline, placed (LANES = 6)
+     - 03f5c3a, scripts of 1f43e92
+     - detailed placement, ideal clocks, before and after setup repair
+     - -0.887, then +0.179
+     - -5.89, then 0
+     - -0.533
+     - -
+     - -
+     - 1.69
+   * - full_pass_outline (LANES = 6)
+     - 03f5c3a, scripts of 1f43e92
+     - routed, two ECO rounds, GDS, views, complete sign-off
+     - +0.240
+     - 0
+     - -0.007 (shift, fast)
+     - 0
+     - 0
+     - 1.98
 
 The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated).
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last complete sign-off run, written by ``signoff run --record``.
