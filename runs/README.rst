@@ -87,6 +87,15 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 1.98
+   * - full_pass_outline, shift-mode ECO round (LANES = 6)
+     - 03f5c3a, scripts of 1d18d10
+     - routed, three ECO rounds, GDS, views, complete sign-off
+     - +0.178
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 1.98
 
 The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
 

@@ -157,3 +157,46 @@ against with the estimate's via resistance, a tenth of the LEF's. A trial at glo
 gave every load group beyond 150 um of its driver a buffer of its own added 526 buffers and
 0.58 ns of insertion delay, doubled the hold buffers (1,966), and still left 16 diodes on one
 clk_pix leaf, whose loads form a single group far from its driver. It was not adopted.
+
+Shift-mode ECO round
+--------------------
+
+The third ECO round (flow/eco.tcl with ``ECO_MODE=shift``, hold alone) was run on the same
+second-round database, and fill, final stage, GDS and views were made again (``make THREADS=8
+views``). Rounds one and two are those above.
+
+The tool's lines::
+
+   eco: 08_eco_2: shift fast  setup WNS   18.488 TNS      0.000  hold WNS   -0.052 TNS     -0.110
+   eco: 7 cells added, 12 nets to route again
+   eco: 0 DRC markers
+   final: func  slow  setup WNS    0.024 TNS      0.000  hold WNS    0.093 TNS      0.000
+   final: func  fast  setup WNS    2.279 TNS      0.000  hold WNS     0.03 TNS      0.000
+
+A second ``signoff run signoff/harmonium.toml -j 10 --record`` on the new database (80 minutes,
+drc 70 of them) passes 26 checks. Setup is met at every corner, +0.178 ns at slow (det_queue
+out_valid to the tree engine's skid register), hold in both modes, +0.053 ns at fast, and no pin
+is over its slew or capacitance limit (the worst SRAM output at 57.02 fF). IR drop is 0.106%
+(VSS) and 0.054% (VDD), power 129.28 mW. The only sign-off item still open is the clock pin slew
+of 299.23 ps on the same ten clk_pix pins. Slack and electrical were reported failed only because
+their pending rows covered nothing any more, and the rows are removed. runs/signoff.csv holds this
+run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+     - figure
+   * - check-final-cells, check-outline, scan-shift
+     - pass
+     - none banned; utilization 56.31%; 8 chains shifted in 2,145 cycles
+   * - check-hold-buffers
+     - pass
+     - 1,893 hold buffers, 17,173 um2, 0.87% of cell area
+   * - check-skew
+     - fail
+     - clk_core 0.579 ns at slow and 0.321 ns at fast, clk_scan 0.642 ns at slow, limit 0.300 ns
+   * - check-clock-slew
+     - fail
+     - clk_pix 0.309 ns at typical on 10 pins; clk_core 0.123 ns

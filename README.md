@@ -6,11 +6,11 @@ The specification is in doc/spec.rst, the port-level behaviour in doc/interface.
 
 ![Layout of the third full pass](runs/layout.png)
 
-The picture shows the routed layout of the third full pass (RTL 03f5c3a, scripts of commit 1f43e92, runs/full_pass_outline.rst): six feature-store banks along the north and south edges, line_ram and row_ram in the west of the central band and the two tree memories in its east.
+The picture shows the routed layout of the third full pass with its shift-mode ECO round (RTL 03f5c3a, scripts of commit 1d18d10, runs/full_pass_outline.rst): six feature-store banks along the north and south edges, line_ram and row_ram in the west of the central band and the two tree memories in its east.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 03f5c3a and the outline at 3073.14 x 2048.76 um. The third full pass, on that outline, reached a routed database with no DRC marker, a GDS, all hand-off views and a complete sign-off run in which setup is met at every corner. Three sign-off items remain open, each small: hold misses by 7 ps on one shift-mode path, one SRAM output is 0.59 fF over its load limit, and ten clk_pix clock pins see a 298 ps edge against 150 ps. Crossings failed in that run only for a stale entry and pass with it changed. Two of the project's own checks fail: clock skew and clock pin slew. The ECO stage has since gained a shift-mode hold round, which has not yet been through sign-off.
+The design is not signed off. The RTL is frozen at commit 03f5c3a and the outline at 3073.14 x 2048.76 um. The third full pass, on that outline, reached a routed database with no DRC marker, a GDS, all hand-off views and a complete sign-off run in which 26 checks pass, setup and hold are met at every corner in both modes and no pin is over its slew or capacitance limit. One sign-off item is open: ten clk_pix clock pins see a 299 ps edge at the typical corner against 150 ps. Two of the project's own checks fail, clock skew (0.579 ns against 0.300 ns) and the same clock pin slew. The figures below come from that run (scripts of commit 1d18d10) unless stated.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -19,14 +19,14 @@ The design is not signed off. The RTL is frozen at commit 03f5c3a and the outlin
 | one pixel per clk_pix at every width | pixel_rate passes with pix_ready held high | signoff bench at 03f5c3a | met in simulation |
 | bench against the model, coverage, mutants | 10 of 10 runs; lines 99.8%, branches 99.8%; mutants 27 of 30 and 19 of 20 | third full pass sign-off (runs/full_pass_outline.rst), runs/mutants.rst | met |
 | placed timing within 5% of the period (-0.43 ns on clk_core) | -0.887 ns before the placement stage's setup repair, +0.179 ns after it; clk_pix +5.22 ns | third full pass, detailed placement | met after the placement repair |
-| setup at the slow corner, clk_core 8.695 ns, 5% OCV | +0.240 ns at sign-off | third full pass sign-off | met |
+| setup at the slow corner, clk_core 8.695 ns, 5% OCV | +0.178 ns at sign-off | third full pass sign-off | met |
 | setup at the slow corner, clk_pix 13.468 ns | met at sign-off | third full pass sign-off | met |
-| hold at slow and fast, both modes | met in func mode; -0.007 ns on one shift-mode path at fast | third full pass sign-off | open: shift-mode ECO round added since |
-| hold buffers under 8% of cell area | 0.87% (1,896 buffers) | check-hold-buffers, third full pass | met |
-| outline width 1.5 x height, 56% utilization | 3073.14 x 2048.76 um at 56.30% | check-outline, third full pass | met |
-| clock skew and clock pin slew | skew 0.576 ns on clk_core at slow (0.300 allowed); clock pin slew 0.298 ns at typical on 10 clk_pix pins (0.150 allowed); port skew 0.077 ns and 0.183 ns (0.5 allowed) | check-skew, signoff clocks, third full pass | open |
-| slew and capacitance limits | no slew over its limit; one SRAM output at 64.59 fF against 64 fF | signoff electrical, third full pass | open |
-| static IR drop within 2.5% per rail | 0.106% (VSS), 0.054% (VDD); power 129.3 mW at typical | signoff ir and power, third full pass | met |
+| hold at slow and fast, both modes | +0.053 ns at fast, both modes | third full pass sign-off | met |
+| hold buffers under 8% of cell area | 0.87% (1,893 buffers) | check-hold-buffers, third full pass | met |
+| outline width 1.5 x height, 56% utilization | 3073.14 x 2048.76 um at 56.31% | check-outline, third full pass | met |
+| clock skew and clock pin slew | skew 0.579 ns on clk_core at slow (0.300 allowed); clock pin slew 0.299 ns at typical on 10 clk_pix pins (0.150 allowed); port skew 0.075 ns and 0.184 ns (0.5 allowed) | check-skew, signoff clocks, third full pass | open |
+| slew and capacitance limits | no pin over its limit; worst SRAM output 57.02 fF of 64 fF | signoff electrical, third full pass | met |
+| static IR drop within 2.5% per rail | 0.106% (VSS), 0.054% (VDD); power 129.28 mW at typical | signoff ir and power, third full pass | met |
 | Metal1 to TopMetal1 only, DRC, LVS, antennas | routing, antenna, drc and lvs pass (SRAM insides black boxes, density not checked) | third full pass sign-off | met |
 | no banned cell in netlist and GDS | none | check-final-cells, third full pass | met |
 | scan: 8 chains, shift through the final netlist | 8 chains of 1,888 or 1,889 flops, one lockup latch | scan-shift, third full pass | met |
