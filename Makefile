@@ -288,3 +288,10 @@ signoff: $(FLOW)/final.gds views
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# pin table for the integration notes
+# The abstract is deliberately no prerequisite, so that this target never
+# starts the physical flow. It reads the views that make views last wrote.
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(VIEWS)/harmonium.lef --output doc/pins.rst

@@ -1,0 +1,355 @@
+Harmonium-PDET integration notes
+================================
+
+Harmonium-PDET is delivered to the SoC as one flat hard macro, ``harmonium``, of 3073.14 x 2048.76 um on IHP SG13G2. It contains the standard cells of the automotive restricted cell list and ten 512x64 single-port SRAMs, and it uses Metal1 to TopMetal1 only. Signal pins lie on Metal3 on the west and east edges and on Metal4 on the south edge. The supply pins are TopMetal1 stripes, and TopMetal2 above the block belongs to the SoC. The ports and their behaviour are defined in the Harmonium-PDET interface, and the design in the Harmonium-PDET specification.
+
+No released run exists yet. Every figure in these notes that depends on the layout comes from the third full pass with its shift-mode ECO round (RTL 03f5c3a, stage scripts of commit 1d18d10), and it stands in a table whose Run column names that pass, so that the released run can replace it row by row. A figure marked as an estimate rests on a typical-only model or on an abstract.
+
+That pass is not signed off. Its sign-off run passed 26 checks and left one item open. The run's last line read SIGNOFF FAIL only because two pending rows no longer covered a failure, and those rows have been removed. Two of the project's own checks fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - setup, slow corner, both modes, 5% OCV
+     - +0.178 ns worst slack
+     - third full pass
+   * - hold, slow and fast corners, both modes
+     - +0.053 ns worst slack (fast)
+     - third full pass
+   * - clock pin slew, typical corner (sign-off, open)
+     - 299 ps on 10 clk_pix pins, 150 ps allowed
+     - third full pass
+   * - register skew (make check-skew, fails)
+     - 0.579 ns on clk_core at slow, 0.300 ns allowed
+     - third full pass
+   * - clock pin slew (make check-clock-slew, fails)
+     - 0.309 ns on 10 clk_pix pins at typical, 0.150 ns allowed
+     - third full pass
+   * - standard cells, fill aside
+     - 88,729 cells, 1,981,711 um2, utilization 56.3%
+     - third full pass
+
+Hand-off views
+--------------
+
+``make views`` writes the views into build/flow/views. It depends on the whole physical flow and rebuilds every stage whose inputs have changed.
+
+=============  =========================================  ======================================================================
+View           Files                                      Content
+=============  =========================================  ======================================================================
+layout         harmonium.gds                              standard cells and SRAMs from the kit's GDS, fill cells, no metal fill
+abstract       harmonium.lef                              pins, supply stripes, obstruction on Metal1 to TopMetal1
+timing model   harmonium_slow.lib, harmonium_typ.lib,     functional mode, one corner each
+               harmonium_fast.lib
+netlist        harmonium.v, harmonium_pg.v                without and with supply connections
+parasitics     harmonium.spef                             nominal extraction
+constraints    harmonium_func.sdc, harmonium_shift.sdc    both modes as resolved on the layout
+=============  =========================================  ======================================================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each timing model is written in a session that loads its own corner alone, because with several corners loaded the fast model would take clock-to-output from the slow one and hide hold at the SoC. The models carry no OCV derate and no drive on the inputs, so the SoC applies its own. Clock insertion delay is in the models as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on clk_core and clk_pix.
+
+Scan shift has no timing model. Timing it at chip level needs the netlist, the parasitics and harmonium_shift.sdc. The slow and fast extractions, with 12% more and 12% less capacitance than harmonium.spef, are written by the final stage as build/flow/final_slow.spef and build/flow/final_fast.spef and are not copied with the views.
+
+Pins
+----
+
+The pixel stream enters on the west edge at the height of the channel unit, the detection stream leaves on the east edge beside the detection queue, and the clock, reset and scan pins lie on the south edge in the channel between banks 3 and 4 (Harmonium-PDET specification, section Floorplan). Pins stand at least 4.2 um apart. pix_data[26] and pix_data[27] are ignored in every word of the pixel stream, have no load inside the block and lie apart from the other pixel pins. Every output is driven by an sg13g2_buf_4 output buffer. Every input with a load has an antenna diode beside its first gate (46 in the third full pass), because the SoC's wires reach that gate through the pin and the abstract carries no antenna figures.
+
+The tables below are generated from the abstract of the third full pass by ``make pin-table`` (scripts/pin_table.py), which reads build/flow/views/harmonium.lef and does not start the flow.
+
+.. include:: pins.rst
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, which also feeds the periphery (VDD!) and the array (VDDARRAY!) of every SRAM. The Metal1 rails and east-west Metal5 stripes at a 52.92 um pitch both connect up to north-south TopMetal1 stripes. Over the SRAMs the Metal5 stripes cross the macros' Metal4 supply pins and carry their supply up to TopMetal1. The TopMetal1 stripes are the block's supply pins. They are 5.0 um wide, the stripes of one net are 75.6 um apart, and VDD and VSS alternate 37.8 um apart, which gives 40 VDD and 41 VSS stripes across the die.
+
+The SoC feeds the stripes from its own east-west TopMetal2 stripes through TopVia2 wherever they cross. Nothing of the block is drawn on TopMetal2, and SoC wires on TopMetal2 above the block are not in the block's extraction.
+
+Clocks
+------
+
+========  ========  =====================  =================  ================  ===============================
+Clock     Pins      Period                 Setup uncertainty  Hold uncertainty  Mode
+========  ========  =====================  =================  ================  ===============================
+clk_core  clk_core  8.695 ns (115 MHz)     0.26 ns            0.05 ns           func
+clk_pix   clk_pix   13.468 ns (74.25 MHz)  0.40 ns            0.05 ns           func, asynchronous to clk_core
+clk_scan  both      40 ns (25 MHz)         0.40 ns            0.05 ns           shift
+========  ========  =====================  =================  ================  ===============================
+
+clk_core and clk_pix are unrelated, and the block synchronizes its only crossing, the pixel FIFO, itself. Each clock pin was timed as driven by an sg13g2_buf_4.
+
+The insertion delays below are those of the third full pass. To balance the block at the SoC's clock root, the mean register arrival is the reference, because the port budgets are counted from it. The model's earliest arrival on clk_core lies below the earliest register because the SRAM clock pins are clocked about 0.4 ns ahead of the registers around them (Harmonium-PDET specification, section Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Model earliest (ns)
+     - Register mean (ns)
+     - Model latest (ns)
+     - Registers (ns)
+     - Pin load (pF)
+     - Run
+   * - clk_core
+     - slow
+     - 2.540
+     - 3.046
+     - 3.509
+     - 2.930 to 3.509
+     - 0.124
+     - third full pass
+   * - clk_core
+     - typical
+     - 1.621
+     - 1.969
+     - 2.316
+     - not measured
+     - 0.114
+     - third full pass
+   * - clk_core
+     - fast
+     - 1.113
+     - 1.363
+     - 1.624
+     - 1.304 to 1.625
+     - 0.104
+     - third full pass
+   * - clk_pix
+     - slow
+     - 2.815
+     - 2.926
+     - 3.138
+     - 2.867 to 3.138
+     - 0.101
+     - third full pass
+   * - clk_pix
+     - typical
+     - 1.784
+     - 1.867
+     - 2.003
+     - not measured
+     - 0.091
+     - third full pass
+   * - clk_pix
+     - fast
+     - 1.221
+     - 1.276
+     - 1.377
+     - 1.253 to 1.377
+     - 0.081
+     - third full pass
+   * - clk_scan, both pins
+     - slow
+     - no model
+     - 3.042
+     - no model
+     - 2.867 to 3.509
+     - as above
+     - third full pass
+   * - clk_scan, both pins
+     - typical
+     - no model
+     - 1.965
+     - no model
+     - not measured
+     - as above
+     - third full pass
+   * - clk_scan, both pins
+     - fast
+     - no model
+     - 1.360
+     - no model
+     - 1.253 to 1.625
+     - as above
+     - third full pass
+
+The model columns and the pin load are read from the timing models, for a rising edge without derate. The register mean is sign-off's mean arrival, midway between the early and late arrival with 5% OCV, over every register of the clock with SRAMs and clock gates aside. The register range is the latest rising arrival without derate at the earliest and the latest register, from ``make check-skew``, which runs at the slow and fast corners only and leaves the SRAM clock pins out.
+
+In scan shift the tester drives one 25 MHz clock onto both clk_core and clk_pix. The shift-mode timing of the block assumes that both pins see the edge at the same time, and every path between the two trees is timed that way, so the SoC must bring the tester clock to both pins with matched delay. The pixel tree is padded at its root to meet the core tree for this reason.
+
+Port budgets
+------------
+
+The external delays are counted from the mean clock arrival at the block's registers. The constraints place each delay on the clock pin of the register nearest that mean, and the SDC views name the register chosen on the layout. An input budget of 6.1 ns, for example, means that the SoC's word reaches pix_data at most 6.1 ns after the clock edge reaches the block's mean register, and the block then has the rest of the period, less the setup uncertainty, from the pin to its first register.
+
+=================  =====================================  ==========  =========  =========
+Interface          Ports                                  Clock       Max (ns)   Min (ns)
+=================  =====================================  ==========  =========  =========
+pixel stream       pix_data, pix_valid in, pix_ready out  clk_pix     6.1        0.0
+detection stream   det_ready in, det_data, det_valid out  clk_core    4.8        0.0
+=================  =====================================  ==========  =========  =========
+
+Every input is driven by an sg13g2_buf_4 (pin X) and every output sees a load of 10 fF, in both modes. The other ports are constrained as follows.
+
+==========================================  ======  =====================================================================
+Ports                                       Mode    Constraint
+==========================================  ======  =====================================================================
+rst_core_n, rst_pix_n                       func    asynchronous, pin to every first synchronizer stage within 8.695 ns, no hold check
+scan_in, scan_out                           func    max 2.0 ns, min 0.0 ns on clk_core, nominal because they carry no data
+scan_en, test_mode                          func    held at 0
+scan_in, scan_en, scan_out                  shift   max 12.0 ns, min 0.0 ns on clk_scan
+pixel and detection ports, resets           shift   max 12.0 ns, min 0.0 ns on clk_scan, driven and strobed by the tester
+scan_en, test_mode                          shift   held at 1
+==========================================  ======  =====================================================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - port registers from their clock's mean, slow corner (sign-off allows 0.5 ns)
+     - 0.075 ns on clk_core (94 registers), 0.184 ns on clk_pix (491 registers)
+     - third full pass
+   * - port registers from the clk_scan mean, slow corner (sign-off allows 1.2 ns)
+     - 0.434 ns
+     - third full pass
+
+Resets
+------
+
+Both resets are active low. Each asserts asynchronously and is released through a two-stage synchronizer in its own domain, and each domain also takes the other's reset through a two-stage synchronizer (Harmonium-PDET specification, section Clocks and resets). With test_mode high both synchronizers are bypassed and the reset pins act directly.
+
+============  ========  ===================================  ================================================================
+Reset         Domain    Minimum low time                     Effect of this reset alone
+============  ========  ===================================  ================================================================
+rst_core_n    clk_core  8 clk_pix periods (108 ns), both      Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid is low from the first clk_core edge of the reset, and pix_ready from the second or third clk_pix edge of the reset until the core has left reset. No record is sent.
+                        clocks running
+rst_pix_n     clk_pix   8 clk_pix periods (108 ns), both      The pixel side of the FIFO is reset and the FIFO is emptied, so words that the core had not read are lost. pix_ready is low. The core stays configured, closes an open level and an open configuration packet as cut, and then sends one pixel-reset record.
+                        clocks running
+============  ========  ===================================  ================================================================
+
+The edges at which the ports close and open again, and the records, are given in the Harmonium-PDET interface, section Resets.
+
+At power-up both clocks must run, and test_mode and scan_en must be low, before the resets rise. Both resets are asserted together, held low for at least 108 ns and released together. This is the sequence that the testbench and the four-state reset simulation (``make xsim``) apply. With both resets low the block behaves as after rst_core_n alone and sends no pixel-reset record. The core leaves reset at the second clk_core edge after rst_core_n rises, and pix_ready is high after the fifth clk_pix edge that follows the rise of rst_pix_n, or later while the core is still in reset. The block is then unconfigured, and it closes every level with a level-error record until it is configured (Harmonium-PDET interface, section Configuration rules).
+
+SRAMs
+-----
+
+The ten SRAMs are RM_IHPSG13_1P_512x64_c2_bm_bist macros of the kit, each behind the sram_512x64 wrapper (Harmonium-PDET specification, section Memories). The BIST inputs of every macro are tied off (A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN and A_BIST_REN low, A_BIST_ADDR, A_BIST_DIN and A_BIST_BM zero), A_DLY is tied high and A_BM is all ones. No port of the block reaches the BIST inputs or the SRAMs directly, and the SRAMs are not in the scan chains.
+
+============  ===============  ===============  ==========================================================
+Corner        Standard cells   SRAM view        Read by
+============  ===============  ===============  ==========================================================
+slow          slow_1p08V_125C  slow_1p08V_125C  synthesis, every physical stage, own checks, views, sign-off
+typical       typ_1p20V_25C    typ_1p20V_25C    typical timing model and SDC views, sign-off
+fast          fast_1p32V_m40C  fast_1p32V_m55C  every physical stage, own checks, views, sign-off
+============  ===============  ===============  ==========================================================
+
+The kit has a fast SRAM view at -55 C only, so the fast corner pairs standard cells at -40 C with SRAMs at -55 C. Timing at every corner rests on the kit's Liberty views of the SRAM. Routing, DRC and LVS of the block rest on the SRAM's LEF abstract, because sign-off takes the SRAMs as black boxes.
+
+Power and IR drop
+-----------------
+
+Sign-off's power check weighs the activity of the testbench's workload run at the typical corner. The activity comes from a run without cell delays, so glitch power is left out. The IR drop check is static and takes every TopMetal1 stripe as an ideal supply along its whole length (41 VSS and 40 VDD pin shapes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - total power, typical corner, workload
+     - 129.28 mW (estimate)
+     - third full pass
+   * - of which the clock network
+     - 58.62 mW (estimate)
+     - third full pass
+   * - of which the SRAMs
+     - 5.85 mW (estimate)
+     - third full pass
+   * - of which leakage
+     - 0.035 mW (estimate)
+     - third full pass
+   * - mean supply current at 1.20 V
+     - 107.7 mA (estimate)
+     - third full pass
+   * - static IR drop, VSS
+     - 0.106%, 1.27 mV (estimate)
+     - third full pass
+   * - static IR drop, VDD
+     - 0.054%, 0.642 mV (estimate)
+     - third full pass
+
+The specification allows 2.5% of static drop per rail, and in a hierarchy that limit is shared between the levels because their drops add. The drop in the SoC's TopMetal2 grid and TopVia2 up to the block's stripes must therefore stay within 2.5% less the block's own figure on each rail. The block's figure leaves out the drop along its TopMetal1 stripes between the SoC's crossings, so only a chip-level analysis that includes the block's grid covers the whole path. Dynamic drop was not analysed, and the block has fill cells but no decoupling cells.
+
+Restricted cell list
+--------------------
+
+The block uses only the automotive subset of the SG13G2 standard-cell library. scripts/cell_list.py derives it from the installed kit by removal alone and writes it as the Liberty views that synthesis, placement, clock tree, repair and ECO read, so no stage can pick a removed cell. It removes four-input NAND, NOR and multiplexer cells, AND-OR and OR-AND gates of four or more inputs, the delay cells, and the weakest drive of every combinational gate that has a stronger one, inverters excepted. That removes 26 of the kit's 84 cells and leaves 58. The generated report Automotive cell list, in the runs folder, gives every cell with its status, and ``make cells`` writes it again.
+
+``make check-final-cells`` runs scripts/check_cells.py on the final netlist and GDS and fails on any master outside the list. It skips the hierarchy below the SRAM macro in the GDS. Because it depends on those files, it runs the physical flow first if a stage's inputs have changed. A netlist or GDS changed at chip level is checked directly with ``python3 scripts/check_cells.py --cells build/cells FILE...`` after ``make cells``. Any cell that a chip-level ECO adds inside the block must come from the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - check-final-cells
+     - passes, 34 masters in the netlist and 37 cell definitions in the GDS, none banned
+     - third full pass
+
+Scan
+----
+
+Every register is a scan flop, in eight chains from scan_in[n] to scan_out[n]. The chains are stitched after global placement in a serpentine over 100 um bands, with the clk_core flops first and the clk_pix flops after them. One lockup latch (scan_lockup_7_0, an sg13g2_dllrq_1) stands where chain 7 passes from the clk_core tree to the clk_pix tree. It is open while the clk_core leaf that feeds it is low, so the bit crosses half a cycle after it is launched and no shift cycle is added. The chain order follows the placement and changes with every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Run
+   * - 0
+     - 1,888
+     - 0
+     - third full pass
+   * - 1
+     - 1,888
+     - 0
+     - third full pass
+   * - 2
+     - 1,889
+     - 0
+     - third full pass
+   * - 3
+     - 1,888
+     - 0
+     - third full pass
+   * - 4
+     - 1,888
+     - 0
+     - third full pass
+   * - 5
+     - 1,889
+     - 0
+     - third full pass
+   * - 6
+     - 1,888
+     - 0
+     - third full pass
+   * - 7
+     - 1,889
+     - 1
+     - third full pass
+
+The chain lengths are the ``chain:`` lines of the global placement log (build/flow/logs/03_global_place.log), also written to build/flow/reports/scan_chains.txt.
+
+In shift, scan_en and test_mode are high and the tester clock runs at 25 MHz on both clock pins. scan_en makes every scan flop take its scan input and forces every clock gate open. test_mode routes the reset pins past the synchronizers to every flop, so both resets must be held high while the chains shift. ``make scan-shift`` shifts a pattern through every chain of the final netlist and passed in the third full pass.
+
+In the stitched netlist each scan_out is driven by the last flop of its chain, so it toggles in functional operation and carries no meaning outside shift. Only the functional and shift modes are constrained. A capture cycle, with scan_en low and test_mode high, was not timed as a mode of its own, and equivalence was checked with scan_en and test_mode low only. No scan description for a pattern generator is part of the hand-off.
+
+Checks at chip level
+--------------------
+
+The block's sign-off judges the block alone, and two checks remain for chip integration.
+
+* Metal density and fill. The layout holds standard-cell fill cells (sg13g2_fill_1 to sg13g2_fill_8) but no metal or active fill on any layer, and sign-off's DRC checked no density. The chip's fill must cover the block on every layer up to TopMetal1 and its density must be checked on the merged layout. Fill added after sign-off adds capacitance that the block's extraction does not contain, against +0.178 ns of setup slack at the slow corner in the third full pass.
+* DRC with the SRAM layouts merged. Sign-off ran DRC and LVS with the SRAMs as black boxes, so neither their insides nor the spacing of their shapes to the block's own was checked. The hand-off GDS contains the kit's SRAM layouts, whose NWell reaches the macro boundary on the long edges. The floorplan now places the two back-to-back pairs (line_ram over row_ram, and tree_ram0 over tree_ram1) 1.92 um apart, which is NW.b1's 1.8 um NWell spacing rounded up to four 0.48 um track pitches. In the third full pass the pairs still abut, and its views are to be replaced by a build with the gap. A chip-level DRC with the SRAM layouts merged has not been run on either layout. The same holds for LVS, which sign-off also ran with the SRAMs as black boxes.

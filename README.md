@@ -2,7 +2,7 @@
 
 Harmonium-PDET is the pedestrian detector of a rear-view camera SoC. It takes the image pyramid of the scaler as a 32-bit pixel stream, computes ten feature channels over 4x4-pixel cells, filters them with twelve 3x3-cell filters and scores every 32x64-pixel window with up to 128 boosted depth-4 trees under a soft cascade. Detections leave on a 48-bit record stream. The block is one flat hard macro on IHP SG13G2 with an automotive restricted cell list, ten 512x64 single-port SRAMs, a 115 MHz core clock and a 74.25 MHz pixel clock.
 
-The specification is in doc/spec.rst, the port-level behaviour in doc/interface.rst and the review of the plan in doc/design_review.rst.
+The specification is in doc/spec.rst, the port-level behaviour in doc/interface.rst, the review of the plan in doc/design_review.rst and the notes for chip integration in doc/integration.rst.
 
 ![Layout of the third full pass](runs/layout.png)
 
