@@ -199,19 +199,19 @@ views: $(VIEW_FILES)
 picture: runs/layout.png
 
 $(STAMPS)/cts: $(FLOW)/04_detail_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/config/cts.tcl flow/config/floorplan.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/04_detail_place.odb,openroad -version)
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/extraction.tcl flow/config/cts.tcl flow/config/floorplan.tcl flow/config/place.tcl $(PHYSICAL) $(FLOW)/04_detail_place.odb,openroad -version)
 
 $(STAMPS)/repair: $(FLOW)/05_cts.odb FORCE
-	$(call stamp,flow/repair.tcl flow/config/repair.tcl flow/config/place.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/05_cts.odb,openroad -version)
+	$(call stamp,flow/repair.tcl flow/extraction.tcl flow/config/repair.tcl flow/config/place.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/05_cts.odb,openroad -version)
 
 $(STAMPS)/global_route: $(FLOW)/06_repair.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/config/route.tcl flow/config/repair.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
+	$(call stamp,flow/global_route.tcl flow/extraction.tcl flow/config/route.tcl flow/config/repair.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
 
 $(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
-	$(call stamp,flow/detail_route.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
+	$(call stamp,flow/detail_route.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
 
 $(STAMPS)/eco: $(FLOW)/08_detail_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
+	$(call stamp,flow/eco.tcl flow/eco_check.tcl flow/clock_tree.tcl flow/extract.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
 
 $(STAMPS)/fill: $(FLOW)/08_eco.odb FORCE
 	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_eco.odb,openroad -version)
@@ -224,12 +224,14 @@ $(FLOW)/07_global_route.odb: $(STAMPS)/global_route
 $(FLOW)/08_detail_route.odb: $(STAMPS)/detail_route
 $(FLOW)/09_fill.odb: $(STAMPS)/fill
 
-# The ECO repairs on wires extracted in a session of their own.
-# The second round mends what the first one's new wires changed, mostly hold,
-# and the third repairs hold in shift mode.
+# The ECO repairs on wires extracted in a session of their own. The first
+# round balances the clock on its extracted wires, the next two repair in
+# functional mode, the second mending what the first one's new wires changed,
+# and the last repairs hold in shift mode. Both modes are then timed on the
+# result's own extraction, and the stage fails on any setup or hold miss.
 $(FLOW)/08_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	for round in 08_detail_route:08_eco_1:func 08_eco_1:08_eco_2:func 08_eco_2:08_eco:shift; do \
+	for round in 08_detail_route:08_eco_0:clock 08_eco_0:08_eco_1:func 08_eco_1:08_eco_2:func 08_eco_2:08_eco:shift; do \
 		IFS=: read source target mode <<< $$round; \
 		EXTRACT_STAGE=$$source $(OPENROAD) flow/extract.tcl > $(LOGS)/$${source}_extract.log 2>&1 \
 			|| { tail -20 $(LOGS)/$${source}_extract.log; exit 1; }; \

@@ -27,7 +27,7 @@ scan_out                out    8      clk_scan    scan chain outputs
 
 Both streams follow the usual valid/ready rule. A word is transferred on a rising clock edge at which valid and ready are both high. Once valid is high, the word must be held and valid must stay high until the transfer. Ready may change at any time and does not depend on valid.
 
-The pixel stream is west, the detection stream east, and clocks, resets and scan south. In scan shift the tester drives one 25 MHz clock (clk_scan) on both clock ports, with scan_en and test_mode high. scan_out is low in functional operation.
+The pixel stream is west, the detection stream east, and clocks, resets and scan south. In scan shift the tester drives one 25 MHz clock (clk_scan) on both clock ports, with scan_en and test_mode high. scan_out is driven by the last register of each chain, so it follows that register in functional operation and carries no meaning there.
 
 Resets
 ------

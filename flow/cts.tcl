@@ -2,9 +2,10 @@ source flow/common.tcl
 source flow/config/floorplan.tcl
 source flow/config/place.tcl
 source flow/config/cts.tcl
+source flow/extraction.tcl
 read_stage $build/04_detail_place.odb
+set_estimate_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -39,169 +40,7 @@ estimate_parasitics -placement
 # corner, which has the largest spread.
 unset_timing_derate
 
-proc clock_input {cell} {
-    foreach name {A CLK} {
-        set pin [get_pins -quiet -of_objects $cell -filter "name == $name"]
-        if {$pin ne ""} {
-            return $pin
-        }
-    }
-    error "cts: no clock input on [get_full_name $cell]"
-}
-
-proc microns {value} {
-    return [ord::dbu_to_microns $value]
-}
-
-# The tree of one clock, read upward from its register clock pins: each node
-# (the port or a buffer or gate) with its child nodes, its own sinks and the
-# pin where it takes the clock.
-proc read_tree {clock} {
-    global parent children sinks input latency
-    foreach table {parent children sinks input latency} {
-        array unset $table
-    }
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        set name [get_full_name $pin]
-        set latency($name) [get_property $pin arrival_max_rise]
-        set net [get_nets -of_objects $pin]
-        set below $name
-        set first 1
-        while {1} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            set node [expr {$driver eq "" ? $clock : [get_full_name [get_cells -of_objects $driver]]}]
-            if {$first} {
-                lappend sinks($node) $name
-                set first 0
-            } else {
-                lappend children($node) $below
-                set parent($below) $node
-            }
-            if {$driver eq "" || [info exists input($node)]} {
-                break
-            }
-            set input($node) [clock_input [get_cells -of_objects $driver]]
-            set below $node
-            set net [get_nets -of_objects $input($node)]
-        }
-    }
-    foreach node [array names children] {
-        set children($node) [lsort -unique $children($node)]
-    }
-}
-
-proc node_depth {node} {
-    set depth 0
-    while {[info exists ::parent($node)]} {
-        set node $::parent($node)
-        incr depth
-    }
-    return $depth
-}
-
-# Every register should reach the latest one (target). Each node takes, in
-# whole pads, the delay that every register below it still lacks, so a common
-# shift is paid once at the highest node and no register passes the target.
-proc plan_pads {clock target} {
-    global children sinks latency need pads
-    array unset need
-    set pads {}
-    set nodes [lsort -unique [concat [array names children] [array names sinks]]]
-    set nodes [lsort -integer -decreasing -index 0 [lmap node $nodes {list [node_depth $node] $node}]]
-    foreach entry $nodes {
-        set node [lindex $entry 1]
-        set lowest 1e9
-        if {[info exists children($node)]} {
-            foreach child $children($node) {
-                set lowest [expr {min($lowest, $need($child))}]
-            }
-        }
-        if {[info exists sinks($node)]} {
-            foreach pin $sinks($node) {
-                set lowest [expr {min($lowest, $target - $latency($pin))}]
-            }
-        }
-        set need($node) $lowest
-    }
-    distribute_pads $clock 0.0 $target
-    return [llength $pads]
-}
-
-# The first pad in front of a tree buffer costs more than the rest, because
-# the buffer then sees a slower edge.
-proc pad_count {need load} {
-    set first [expr {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]] ? \
-        $::pad_delay_buffer : $::pad_delay}]
-    if {$need < $first} {
-        return [list 0 0.0]
-    }
-    set count [expr {1 + int(floor(($need - $first) / $::pad_delay))}]
-    return [list $count [expr {$first + ($count - 1) * $::pad_delay}]]
-}
-
-proc distribute_pads {node applied target} {
-    global children sinks latency need pads input
-    if {[info exists children($node)]} {
-        foreach child $children($node) {
-            lassign [pad_count [expr {$need($child) - $applied}] $input($child)] count delay
-            if {$count > 0} {
-                lappend pads [list node $child $count]
-            }
-            distribute_pads $child [expr {$applied + $delay}] $target
-        }
-    }
-    if {[info exists sinks($node)]} {
-        foreach pin $sinks($node) {
-            lassign [pad_count [expr {$target - $latency($pin) - $applied}] [get_pins $pin]] count delay
-            if {$count > 0} {
-                lappend pads [list sink $pin $count]
-            }
-        }
-    }
-}
-
-# A chain of count pads in front of one pin, placed at its cell so that each
-# small buffer drives only a short wire.
-set pad_serial 0
-proc insert_pads {pin count} {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set place [list [microns [$box xMin]] [microns [$box yMin]]]
-    for {set i 0} {$i < $count} {incr i} {
-        incr ::pad_serial
-        insert_buffer -buffer_cell $::pad_buffer -load_pins $pin -location $place \
-            -buffer_name clock_pad_$::pad_serial -net_name clock_pad_net_$::pad_serial
-    }
-}
-
-proc apply_pads {} {
-    set total 0
-    foreach entry $::pads {
-        lassign $entry kind name count
-        insert_pads [expr {$kind eq "node" ? $::input($name) : [get_pins $name]}] $count
-        incr total $count
-    }
-    return $total
-}
-
-proc register_spread {clock} {
-    set values {}
-    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::sram_master} {
-            lappend values [get_property $pin arrival_max_rise]
-        }
-    }
-    set values [lsort -real $values]
-    set low [lindex $values 0]
-    set high [lindex $values end]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    return [list $low $mean $high]
-}
-
-proc report_spread {label clock} {
-    lassign [register_spread $clock] low mean high
-    puts [format "cts: %-9s %-8s registers %.3f to %.3f ns, mean %.3f, spread %.3f" \
-        $label $clock $low $high $mean [expr {$high - $low}]]
-}
+source flow/clock_tree.tcl
 
 # fanout limit
 # The builder gives some small gated nets a single buffer for 16 registers.
@@ -235,6 +74,95 @@ foreach clock {clk_core clk_pix} {
     }
 }
 puts "cts: $split_serial buffers added under nets wider than $clock_cluster_size"
+detailed_placement
+estimate_parasitics -placement
+
+# far sink groups
+# The builder's upper levels stand on a geometric grid, so some of its nets end
+# on registers far from their buffer, and the long wire slows the edge at those
+# pins and collects antenna diodes. Sinks are grouped by place. A net whose
+# sinks form one far group gets its buffer moved to them, and each far group of
+# a net that also serves nearer loads gets a buffer of its own.
+proc sink_groups {sinks} {
+    set groups {}
+    foreach sink $sinks {
+        lassign $sink x y
+        set joined {}
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach member $group {
+                if {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y) <= $::clock_group_distance} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend joined {*}$group
+            } else {
+                lappend rest $group
+            }
+        }
+        set groups [linsert $rest end [linsert $joined end $sink]]
+    }
+    return $groups
+}
+
+set moved 0
+set far_serial 0
+set far_buffer [[ord::get_db] findMaster $clock_split_buffer]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set net_sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[[$inst getMaster] getName] in $clock_buffers || [[$inst getMaster] isBlock]} {
+            incr others
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend net_sinks [list [microns $x] [microns $y] $iterm]
+        }
+    }
+    if {$driver eq "" || ![regexp {^(clkbuf_|clock_split_)} [$driver getName]] || ![llength $net_sinks]} {
+        continue
+    }
+    lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+    set driver_x [microns $driver_x]
+    set driver_y [microns $driver_y]
+    set groups [sink_groups $net_sinks]
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_leaf_reach} {
+            continue
+        }
+        if {[llength $groups] == 1 && $others == 0} {
+            $driver setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            incr moved
+            continue
+        }
+        incr far_serial
+        set buffer [odb::dbInst_create $block $far_buffer clock_far_$far_serial]
+        set leaf [odb::dbNet_create $block clock_far_net_$far_serial]
+        $leaf setSigType CLOCK
+        $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $buffer setPlacementStatus PLACED
+        foreach member $group {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+    }
+}
+puts "cts: $moved tree buffers moved to their far sinks, $far_serial far sink groups given a buffer"
 detailed_placement
 estimate_parasitics -placement
 

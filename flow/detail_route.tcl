@@ -2,10 +2,11 @@ source flow/common.tcl
 source flow/config/route.tcl
 source flow/config/cts.tcl
 source flow/routing.tcl
+source flow/extraction.tcl
 
 read_db $build/07_global_route.odb
 read_libraries
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_estimate_rc
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 set clock_tree_built 1
 read_constraints $sdc_func

@@ -10,8 +10,7 @@ set source_stage $::env(ECO_SOURCE)
 set target_stage $::env(ECO_TARGET)
 read_db $build/$source_stage.odb
 read_libraries
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_estimate_rc
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 estimate_parasitics -placement
 read_corner_spefs $build/$source_stage
@@ -19,7 +18,7 @@ read_corner_spefs $build/$source_stage
 # mode, where one tester clock times the paths between the two trees.
 set mode $::env(ECO_MODE)
 set clock_tree_built 1
-read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
+read_constraints [dict get [list clock $sdc_func func $sdc_func shift $sdc_shift] $mode]
 report_corner_slack "eco: $source_stage" $mode
 set block [ord::get_db_block]
 
@@ -52,6 +51,55 @@ foreach inst [$block getInsts] {
 # Nets that a repair changes lose their extracted wires and are estimated from
 # placement, since the estimate was made before the SPEF was read.
 global_route -start_incremental
+
+# clock balance on the extracted tree
+# The tree was balanced on estimates. A clock round reads every register's
+# extracted arrival at the slow corner, without derates, and balances both
+# trees to one target, since one tester clock drives both ports in shift mode.
+# Pads that serve only registers at or after the target are taken out, and
+# earlier branches are padded up to it. The target is the 99th percentile,
+# raised where a later register can't be brought within the tolerance of it.
+if {$mode eq "clock"} {
+    source flow/clock_tree.tcl
+    set log_prefix eco
+    set pad_prefix clock_trim_pad
+    unset_timing_derate
+    foreach clock {clk_core clk_pix} {
+        report_spread extracted $clock
+    }
+
+    set arrivals {}
+    foreach clock {clk_core clk_pix} {
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int(0.99 * [llength $arrivals])}]]
+    for {set round 1} {$round <= 5} {incr round} {
+        set late -1e9
+        foreach clock {clk_core clk_pix} {
+            set late [expr {max($late, [plan_clock $clock $target])}]
+        }
+        puts [format "eco: target %.3f ns, latest register %.3f ns once pads are taken out" $target $late]
+        if {$late <= $target + $clock_trim_tolerance} {
+            break
+        }
+        set target [expr {$late - $clock_trim_tolerance}]
+    }
+
+    foreach clock {clk_core clk_pix} {
+        plan_clock $clock $target
+        plan_pads $clock $target
+        set added [apply_pads]
+        foreach name $trims {
+            remove_pad $name
+        }
+        puts "eco: $clock $added pads added, [llength $trims] taken out"
+    }
+}
 
 # A shift round repairs hold only, since the functional paths are not timed in
 # it and a buffer it adds could slow one of them.
@@ -113,7 +161,9 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
         -max_passes $eco_setup_passes -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$mode ne "clock"} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 
 # Only new and resized cells are legalized. Every other cell is locked, so
 # that its wiring stays valid.

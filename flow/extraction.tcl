@@ -25,3 +25,14 @@ proc read_corner_spefs {name} {
         read_spef -corner $corner ${name}_$corner.spef
     }
 }
+
+# Estimates take the platform's wire values and the LEF's via resistance, in
+# place of the platform's tenth of it, so that the tree is balanced and repair
+# is done on the resistance that extraction will find.
+proc set_estimate_rc {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    dict for {layer ohms} $::cut_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+    set_wire_rc -clock -layer $::clock_wire_layer
+}

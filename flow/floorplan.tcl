@@ -106,15 +106,15 @@ set places [dict create \
     tree_ram0 [list $east $middle MX] \
     tree_ram1 [list $east [expr {$middle - $macro_height}] R0]]
 
-# The lower macro of a back-to-back pair hangs from the upper one, so the two
-# abut whatever the macro height is in rows.
+# The lower macro of a back-to-back pair hangs macro_pair_gap below the upper
+# one, whatever the macro height is in rows.
 set partners {row_ram line_ram tree_ram1 tree_ram0}
 dict for {role place} $places {
     lassign $place x y orient
     set inst [dict get $macros $role]
     set x [on_site $x]
     if {[dict exists $partners $role]} {
-        set y [expr {[microns [[[dict get $macros [dict get $partners $role]] getBBox] yMin]] - $macro_height}]
+        set y [expr {[microns [[[dict get $macros [dict get $partners $role]] getBBox] yMin]] - $macro_pair_gap - $macro_height}]
     } else {
         set y [on_row $y]
     }

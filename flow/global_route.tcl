@@ -2,10 +2,11 @@ source flow/common.tcl
 source flow/config/route.tcl
 source flow/config/cts.tcl
 source flow/config/repair.tcl
+source flow/extraction.tcl
 
 read_db $build/06_repair.odb
 read_libraries
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_estimate_rc
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_layers
 set block [ord::get_db_block]
 

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/config/place.tcl
 source flow/config/repair.tcl
 source flow/config/cts.tcl
+source flow/extraction.tcl
 
 # One mode a session, because the port budgets of both modes can't be loaded
 # together. Functional mode runs first and shift mode repairs on its result.
@@ -13,8 +14,7 @@ set sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
 # the register nearest the real mean arrival.
 read_db $build/$source.odb
 read_libraries
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_estimate_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers
 estimate_parasitics -placement
 set clock_tree_built 1

@@ -101,7 +101,8 @@ if {[dict size $boxes] != 10} {
 
 # macro channels
 # Two macros face each other across at least macro_channel_min, or stand back
-# to back with their pin edges turned away.
+# to back with their pin edges turned away, macro_pair_gap apart to within a
+# database unit.
 set narrowest 1e9
 dict for {first a} $boxes {
     dict for {second b} $boxes {
@@ -120,13 +121,16 @@ dict for {first a} $boxes {
             set gap [microns [expr {max($bx1 - $ax2, $ax1 - $bx2)}]]
         } elseif {$overlap_x > 0} {
             set gap [microns [expr {max($by1 - $ay2, $ay1 - $by2)}]]
-            if {$gap == 0} {
+            if {$gap < $macro_channel_min} {
                 set lower [expr {$ay1 < $by1 ? $ao : $bo}]
                 set upper [expr {$ay1 < $by1 ? $bo : $ao}]
-                if {$lower eq "R0" && $upper eq "MX"} {
-                    continue
+                if {$lower ne "R0" || $upper ne "MX"} {
+                    fail [format "macros %s and %s stand %.3f um apart on a pin edge" $first $second $gap]
+                } elseif {abs($gap - $macro_pair_gap) > 1.0 / $units} {
+                    fail [format "back-to-back macros %s and %s stand %.3f um apart, %.3f wanted" $first $second $gap $macro_pair_gap]
+                } else {
+                    pass [format "back-to-back macros %s and %s stand %.3f um apart" $first $second $gap]
                 }
-                fail "macros $first and $second abut on a pin edge"
                 continue
             }
         } else {

@@ -60,3 +60,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_tree_cycles"
 max = 5.0
+
+# outline fixed at RTL freeze: 3073.14 x 2048.76 um, width 1.5 times height,
+# 56% utilization of the core by the cells and macros of the freeze's routed pass
+[[goal]]
+figure = "die_area_um2"
+max = 6296200

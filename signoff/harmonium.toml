@@ -73,7 +73,7 @@ driver = "sg13g2_buf_4"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from the clk_pix tree to the clk_core tree"
+reason = "lockup latch where a scan chain passes from the clk_core tree to the clk_pix tree"
 
 [[allow]]
 what = "unread_input"

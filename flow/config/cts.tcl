@@ -15,6 +15,12 @@ set clock_split_buffer sg13g2_buf_8
 set clock_cluster_diameter 60
 set clock_buffer_distance 300
 
+# leaf reach
+# Sinks within clock_group_distance of each other form a group, and a group
+# whose centre lies over clock_leaf_reach from its buffer is driven from beside it.
+set clock_group_distance 100
+set clock_leaf_reach 300
+
 # balancing
 # The builder leaves about 1 ns between early and late branches of this die.
 # Early branches get chains of small buffers right at their input until every
@@ -24,6 +30,9 @@ set pad_buffer sg13g2_buf_2
 set pad_delay 0.11
 set pad_delay_buffer 0.16
 set balance_passes 2
+
+# On the routed tree no register may stay more than this after the target.
+set clock_trim_tolerance 0.1
 
 # SRAM clock pins
 set sram_clock_lead 0.4

@@ -10,6 +10,11 @@ set macro_halo 40.0
 set macro_channel_min 80.0
 set narrow_channel 60.0
 set queue_channel 120.0
+# Back-to-back macro pairs stand apart by macro_pair_gap. At their shared edge
+# each macro's NWell reaches its boundary and its Metal2 comes within 0.025 um
+# of it, so the gap is NW.b1's 1.8 um between NWell regions of different nets,
+# rounded up to four 0.48 um track pitches.
+set macro_pair_gap 1.92
 
 # pins
 set pin_layer_horizontal Metal3
