@@ -239,6 +239,12 @@ $(FLOW)/08_eco.odb: $(STAMPS)/eco
 			|| { tail -20 $(LOGS)/$$target.log; exit 1; }; \
 		grep -E "^eco: " $(LOGS)/$$target.log; \
 	done
+	EXTRACT_STAGE=08_eco $(OPENROAD) flow/extract.tcl > $(LOGS)/08_eco_extract.log 2>&1 || { tail -20 $(LOGS)/08_eco_extract.log; exit 1; }
+	for mode in func shift; do \
+		CHECK_MODE=$$mode $(OPENROAD) flow/eco_check.tcl > $(LOGS)/08_eco_check_$$mode.log 2>&1 \
+			|| { rm -f $@; tail -20 $(LOGS)/08_eco_check_$$mode.log; exit 1; }; \
+		grep -E "^eco_check: " $(LOGS)/08_eco_check_$$mode.log; \
+	done
 
 # Repair takes one session a mode, functional first.
 $(FLOW)/06_repair.odb: $(STAMPS)/repair
