@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -119,6 +120,7 @@ def levels_from_images(named_images, classifier):
 class Group:
     __slots__ = (
         "work", "level", "row", "col", "count", "live", "score", "next_issue", "next_retire", "exit_time", "retired",
+        "seen", "gone",
     )
 
     def __init__(self, work, level, row, col, count):
@@ -133,20 +135,36 @@ class Group:
         self.next_retire = 0
         self.exit_time = None
         self.retired = 0
+        self.seen = [(-1 << 40, tuple(self.live))]
+        self.gone = None
+
+    def live_at(self, time):
+        """Live mask that the slots see in a cycle: a retire reaches it two cycles later."""
+        for visible, live in reversed(self.seen):
+            if visible <= time:
+                return live
+        return self.seen[0][1]
+
+    def valid_at(self, time):
+        return self.gone is None or time < self.gone
 
 
 class Task:
     __slots__ = (
-        "group", "tree", "level", "served", "done", "passes", "fetched", "words", "nodes", "needed", "cycles",
+        "group", "tree", "level", "served", "second", "late", "ghost", "done", "passes", "fetched", "words", "nodes",
+        "needed", "cycles", "doomed",
     )
 
-    def __init__(self, group, tree, row0_time):
+    def __init__(self, group, tree, row0_time, late=False, active=None):
         self.group = group
         self.tree = tree
         count = group.count
         self.level = [0] * count
         self.served = [False] * count
-        self.done = [False] * count
+        self.second = [False] * count
+        self.late = [late] * count
+        self.ghost = [0] * count
+        self.done = [False] * count if active is None else [not a for a in active]
         self.passes = 0
         self.fetched = {0: row0_time}
         c0 = group.col
@@ -154,17 +172,19 @@ class Task:
         self.nodes = group.work.windows.paths[tree, :, group.row, c0 : c0 + count].tolist()
         self.needed = [set(), set(), set(), set()]
         self.cycles = 0
+        self.doomed = None
 
 
 class Slot:
-    __slots__ = ("task", "next", "result", "result_fetched", "lost_pass")
+    __slots__ = ("task", "next", "next_time", "next_doomed", "result", "result_fetched")
 
     def __init__(self):
         self.task = None
         self.next = None
+        self.next_time = None
+        self.next_doomed = None
         self.result = None
         self.result_fetched = None
-        self.lost_pass = False
 
 
 @dataclass
@@ -199,6 +219,10 @@ class Stats:
     select_repeats: int = 0
     slot_cycles: int = 0
     reads: list = field(default_factory=lambda: [0] * BANKS)
+    read_cycles: list = field(default_factory=lambda: [0, 0])
+    requests: list = field(default_factory=lambda: [0, 0])
+    wasted: list = field(default_factory=lambda: [0, 0])
+    started: int = 0
     words: list = field(default_factory=lambda: [0] * 4)
     word_samples: list = field(default_factory=lambda: [0] * 4)
     row_reads: int = 0
@@ -237,13 +261,12 @@ class Engine:
     filtered row arrive, and the 17-slot ring holds the stream back.
     """
 
-    def __init__(self, work, classifier, lanes=hm.LANES, pixel_rate=False, exit_dispatch="next_pass"):
+    def __init__(self, work, classifier, lanes=hm.LANES, pixel_rate=False):
         self.work = work
         self.lanes = lanes
         self.count = len(classifier.trees)
         self.cascade = [t.cascade for t in classifier.trees]
         self.pixel_rate = pixel_rate
-        self.exit_dispatch = exit_dispatch
         self.slots = [Slot() for _ in range(SLOTS)]
         self.table = []
         self.groups = []
@@ -265,6 +288,7 @@ class Engine:
             self.stats.levels[level].windows = item.windows.exit_tree.size
             self.stats.levels[level].groups = sum(len(r) for r in self.row_groups[level])
         self.next_group = 0
+        self.result_held = False
         self.buffer = 0
         self.time = 0
         self.wall = 0
@@ -328,17 +352,24 @@ class Engine:
 
     # dispatch
 
+    def _table_entries(self):
+        """Groups that hold a table entry for an entry decided now, two cycles before its tree 0 can start."""
+        self.table = [group for group in self.table if group.valid_at(self.time - 2)]
+        return len(self.table)
+
     def _waiting_group(self):
-        if self.next_group >= len(self.groups) or len(self.table) >= GROUP_TABLE:
+        if self.next_group >= len(self.groups) or self._table_entries() >= GROUP_TABLE:
             return None
         group = self.groups[self.next_group]
         return group if self._group_ready(group) else None
 
     def _dispatch(self, slot):
-        own = slot.task.group if slot.task is not None else None
+        seen = self.time - 1
+        task = slot.task
+        own = task.group if task is not None and task.group.valid_at(seen) else None
         if own is not None and own.next_issue < self.count:
             oldest = all(
-                other.task is None or other.task.group is not own or other.task.tree > slot.task.tree
+                other.task is None or other.task.group is not own or other.task.tree > task.tree
                 for other in self.slots if other is not slot
             )
             if oldest:
@@ -351,7 +382,7 @@ class Engine:
         if own is not None and own.next_issue < self.count:
             return self._issue(own)
         for group in self.table:
-            if group.next_issue < self.count:
+            if group.valid_at(seen) and group.next_issue < self.count:
                 return self._issue(group)
         return None
 
@@ -380,6 +411,7 @@ class Engine:
             if group.live[i]:
                 group.score[i] += leaves[i]
         group.live = live_after
+        group.seen.append((self.time + 2, tuple(live_after)))
         group.next_retire += 1
         group.retired += 1
         slot.result = None
@@ -392,32 +424,14 @@ class Engine:
                 detections = sum(live_after)
                 self.buffer += detections
                 self.stats.levels[group.level].detections += detections
-            self._exit(group, slot)
+            self._exit(group)
         return True
 
-    def _exit(self, group, retiring):
+    def _exit(self, group):
+        # The slots and the group table see the exit two cycles after the retire.
         group.exit_time = self.wall
-        self.table.remove(group)
+        group.gone = self.time + 2
         self._check_group(group)
-        for slot in self.slots:
-            lost = False
-            if slot.task is not None and slot.task.group is group:
-                self.stats.abandoned_cycles += slot.task.cycles
-                slot.task = None
-                self.stats.abandoned += 1
-                lost = True
-            if slot.next is not None and slot.next[0] is group:
-                slot.next = None
-                self.stats.abandoned += 1
-                lost = lost or slot.task is None
-            if lost:
-                self.stats.lost_passes += 1
-                if slot is retiring and self.exit_dispatch == "next_pass":
-                    slot.lost_pass = True
-            if slot.result is not None and slot.result[0] is group:
-                self.stats.abandoned_cycles += slot.result[3]
-                slot.result = None
-                self.stats.abandoned += 1
 
     def _check_group(self, group):
         windows = group.work.windows
@@ -427,34 +441,69 @@ class Engine:
         detected = windows.detected[group.row, c0 : c0 + group.count].tolist()
         assert group.live == detected, "detections differ from the functional model"
 
+    def _abandon(self, task):
+        self.stats.abandoned += 1
+        if task is not None:
+            self.stats.abandoned_cycles += task.cycles
+
     # stages
 
     def _stage0(self, slot):
-        if slot.result is not None and slot.result[1] == slot.result[0].next_retire:
-            if not self._retire(slot):
-                return False
-        if slot.task is None and slot.next is not None:
+        now = self.time
+        self.result_held = slot.result is not None
+        if slot.result is not None:
+            group = slot.result[0]
+            if group.exit_time is not None:
+                self.stats.abandoned_cycles += slot.result[3]
+                self.stats.abandoned += 1
+                slot.result = None
+            elif slot.result[1] == group.next_retire:
+                if not self._retire(slot):
+                    return False
+
+        # A tree whose exit arrived by the stage 2 before is dropped before this pass. One whose
+        # exit arrived later still makes this pass's requests and is dropped in the next.
+        task = slot.task
+        if task is not None and not task.group.valid_at(now - 2):
+            self._abandon(task)
+            slot.task = task = None
+        if slot.next is not None and not slot.next[0].valid_at(now - 2):
+            self._abandon(None)
+            slot.next = None
+        if task is not None and not task.group.valid_at(now):
+            task.doomed = now
+            self.stats.lost_passes += 1
+        if task is not None and slot.next is not None and not slot.next[0].valid_at(now):
+            slot.next_doomed = now
+        if task is None and slot.next is not None:
             group, tree, row0 = slot.next
             slot.next = None
-            slot.task = Task(group, tree, row0)
-        if slot.task is None and slot.next is None and not slot.lost_pass:
+            task = slot.task = Task(group, tree, row0, active=group.live_at(now - 2))
+            self.stats.started += 1
+            if not group.valid_at(now):
+                task.doomed = now
+                self.stats.lost_passes += 1
+        if task is None:
             chosen = self._dispatch(slot)
             if chosen is not None:
                 if chosen[1] == 0:
-                    slot.task = Task(*chosen)
+                    task = slot.task = Task(*chosen, late=True)
+                    self.stats.started += 1
                 else:
                     slot.next = chosen
-        slot.lost_pass = False
-        task = slot.task
+                    slot.next_time = now
+                    slot.next_doomed = None
         if task is None:
             return True
         if task.passes < 3:
-            task.fetched[task.passes + 1] = self.time
+            task.fetched[task.passes + 1] = now
             self.stats.row_reads += 1
         elif slot.next is None:
-            live = task.group.live
+            live = task.group.live_at(now - 2)
             if all(task.done[i] or task.level[i] == 3 or not live[i] for i in range(task.group.count)):
                 slot.next = self._dispatch(slot)
+                slot.next_time = now
+                slot.next_doomed = None
         task.passes += 1
         self._check_fetch(task)
         return True
@@ -469,54 +518,120 @@ class Engine:
                 assert task.fetched.get(row, self.time) <= self.time - SLOTS, (
                     "tree %d node %d uses row %d fetched in this pass" % (task.tree, node, row))
 
-    def _requests(self, task, grants):
-        live = task.group.live
+    def _root_words(self, slot):
+        """Root words that the done lanes of a slot ask for its next tree, in case it starts in this pass."""
+        task = slot.task
+        if slot.next is None or slot.next_time is None or slot.next_time >= self.time:
+            return {}
+        group, tree, _ = slot.next
+        live = group.live_at(self.time - 2)
+        words = group.work.words[tree, 0, group.row, group.col : group.col + group.count]
+        count = task.group.count
+        return {
+            i: int(words[i]) for i in range(group.count)
+            if live[i] and words[i] >= 0 and (i >= count or task.done[i])
+        }
+
+    def _requests(self, task, grants, second, roots=None):
         words = task.words
+        wasted = task.doomed is not None
+        asking = [(i, word, None) for i, word in roots.items()] if roots else []
+        late = []
         for i in range(task.group.count):
-            if task.done[i] or task.served[i] or not live[i]:
+            if task.done[i] or task.served[i]:
                 continue
             level = task.level[i]
             word = words[level][i]
-            task.needed[level].add(word)
             if word < 0:
                 task.served[i] = True
                 continue
+            if task.ghost[i]:
+                if second and task.ghost[i] == 1:
+                    continue
+            else:
+                task.needed[level].add(word)
+            if task.late[i] and not second:
+                if level > 0:
+                    late.append((i, word))
+                continue
+            asking.append((i, word, wasted or task.ghost[i] > 0))
+        asking.sort(key=lambda item: item[0])
+        for i, word, lost in asking:
+            self.stats.requests[second] += 1
+            if lost is not False:
+                self.stats.wasted[second] += 1
             bank = word >> 9
             granted = grants[bank]
             if granted is None:
                 grants[bank] = word
                 self.stats.reads[bank] += 1
+                self.stats.read_cycles[second] += 1
+                granted = word
+            if lost is not None and granted == word:
                 task.served[i] = True
-            elif granted == word:
+                task.second[i] = second
+
+        # Late lanes ask nothing in the first read but take a word that it brings. The roots of a
+        # tree 0 started at once wait for the second read even then.
+        for i, word in late:
+            if grants[word >> 9] == word:
                 task.served[i] = True
+
+        # a rejected lane's last request
+        if second:
+            for i in range(task.group.count):
+                if task.ghost[i]:
+                    task.ghost[i] = 0
+                    task.done[i] = True
 
     def _select(self, slot):
         task = slot.task
-        if task is None:
+        if task is None or task.doomed is not None:
             return
         group = task.group
+        now = self.time
+        if not group.valid_at(now - 1):
+            return
+        before = group.live_at(now - 1)
+        live = group.live_at(now)
         blocked = slot.result is not None
         finished = True
         replayed = False
         for i in range(group.count):
             if task.done[i]:
                 continue
-            if not group.live[i]:
+            served = task.served[i]
+            late = task.second[i]
+            if not served:
+                self.stats.replays += 1
+                task.late[i] = False
+                replayed = True
+            elif task.level[i] < 3:
+                task.level[i] += 1
+                task.served[i] = False
+                task.late[i] = late
+                task.second[i] = False
+            elif blocked:
+                self.stats.select_repeats += 1
+            else:
                 task.done[i] = True
                 continue
-            if task.served[i]:
-                if task.level[i] < 3:
-                    task.level[i] += 1
-                    task.served[i] = False
-                    finished = False
-                elif blocked:
-                    self.stats.select_repeats += 1
-                    finished = False
-                else:
-                    task.done[i] = True
-            else:
-                self.stats.replays += 1
-                replayed = True
+            if live[i]:
+                finished = False
+                continue
+
+            # A lane rejected since the last select stops here, but a request that it chose
+            # before it saw the rejection still goes to the banks once.
+            task.done[i] = True
+            if blocked and served:
+                pass
+            elif served and late:
+                task.ghost[i] = 2
+            elif before[i]:
+                task.ghost[i] = 1
+            if task.ghost[i]:
+                task.done[i] = False
+            if before[i]:
                 finished = False
         if replayed:
             self.stats.replay_passes += 1
@@ -531,7 +646,15 @@ class Engine:
             slot.task = None
 
     def _busy(self):
-        return any(s.task is not None or s.next is not None or s.result is not None for s in self.slots)
+        # A result counts in the cycle of its retire, and a tree found abandoned at its stage 0
+        # stops counting there, though its second read still goes out.
+        now = self.time
+        return self.result_held or any(
+            (s.task is not None and (s.task.doomed is None or s.task.doomed == now))
+            or (s.next is not None and (s.next_doomed is None or s.next_doomed == now))
+            or s.result is not None
+            for s in self.slots
+        )
 
     def _close_levels(self):
         stats = self.stats
@@ -572,15 +695,15 @@ class Engine:
                 continue
             grants = [None] * BANKS
             if s1.task is not None:
-                self._requests(s1.task, grants)
+                self._requests(s1.task, grants, True)
             if s0.task is not None:
-                self._requests(s0.task, grants)
+                self._requests(s0.task, grants, False, self._root_words(s0))
             busy = self._busy()
             if busy:
                 stats.busy += 1
                 idle_since = self.wall
                 for slot in slots:
-                    if slot.task is not None:
+                    if slot.task is not None and (slot.task.doomed is None or slot.task.doomed == self.time):
                         slot.task.cycles += 1
                         stats.slot_cycles += 1
             self._select(s3)
@@ -607,8 +730,8 @@ class Engine:
             self.wall += step
 
 
-def simulate(work, classifier, lanes, pixel_rate=False, exit_dispatch="next_pass"):
-    return Engine(work, classifier, lanes, pixel_rate, exit_dispatch).run()
+def simulate(work, classifier, lanes, pixel_rate=False):
+    return Engine(work, classifier, lanes, pixel_rate).run()
 
 
 # reference run and its record
@@ -647,7 +770,7 @@ def load_classifier(path):
     return model.classifier()
 
 
-def run_reference(directory, lanes_list, log=print):
+def run_reference(directory, lanes_list, bench_names, design, log=print):
     classifier = load_classifier(os.path.join(directory, "classifier.hex"))
     light = load_classifier(os.path.join(directory, "light_classifier.hex"))
     levels = reference_levels(directory)
@@ -661,7 +784,46 @@ def run_reference(directory, lanes_list, log=print):
                 results[key, lanes, mode] = stats
                 log("%s LANES %d %s: tree_cycles %.3f fill %.3f replays %d abandoned %d hold %d" % (
                     key, lanes, mode, stats.tree_cycles, stats.fill, stats.replays, stats.abandoned, stats.stream_hold))
+
+    # the levels of the bench's workload run, in its order
+    named = dict(images)
+    missing = [name for name in bench_names if name not in named]
+    if missing:
+        raise FileNotFoundError("bench levels missing from %s: %s" % (directory, ", ".join(missing)))
+    work = levels_from_images([(name, named[name]) for name in bench_names], classifier)
+    stats = simulate(work, classifier, design, pixel_rate=True)
+    results["bench", design, "pixel"] = stats
+    log("bench LANES %d pixel: tree_cycles %.3f busy %d evaluations %d" % (
+        design, stats.tree_cycles, stats.busy, stats.evaluations))
     return classifier, light, levels, results
+
+
+def bench_levels(path="tests/gen_cases.py"):
+    """Level files that the bench's workload run streams, as the case generator lists them."""
+    import importlib.util
+
+    spec = importlib.util.spec_from_file_location("gen_cases", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return [name[: -len(".hex")] for name in module.WORKLOAD_LEVELS]
+
+
+def design_lanes(path="rtl/harmonium.v"):
+    with open(path) as handle:
+        found = re.search(r"parameter\s+LANES\s*=\s*(\d+)", handle.read())
+    if not found:
+        raise ValueError("no LANES parameter in %s" % path)
+    return int(found.group(1))
+
+
+def bench_figure(path="runs/signoff.csv"):
+    """bench_tree_cycles of the last complete sign-off run."""
+    with open(path) as handle:
+        for line in handle:
+            fields = line.strip().split(",")
+            if len(fields) == 3 and fields[1] == "bench_tree_cycles":
+                return float(fields[2])
+    raise ValueError("no bench_tree_cycles in %s" % path)
 
 
 def _table(header, rows):
@@ -672,11 +834,13 @@ def _table(header, rows):
     return lines + [""]
 
 
-def write_record(path, command, classifier, light, levels, results, lanes_list):
-    main8 = results["main", 8, "pixel"]
-    ready8 = results["main", 8, "ready"]
-    light8 = results["light", 8, "pixel"]
-    windows = sum(level.windows for level in main8.levels)
+def write_record(path, command, classifier, light, levels, results, lanes_list, design, bench_names, bench):
+    main = results["main", design, "pixel"]
+    ready = results["main", design, "ready"]
+    light_run = results["light", design, "pixel"]
+    measured = results["bench", design, "pixel"]
+    windows = sum(level.windows for level in main.levels)
+    eight = 8.0 / design
     lines = [
         "Tree engine schedule model",
         "==========================",
@@ -691,28 +855,47 @@ def write_record(path, command, classifier, light, levels, results, lanes_list):
         "With all rows ready, the feature store holds every window row before the engine starts.",
         "At pixel rate, the levels arrive back to back at one pixel every clk_pix period (%.3f core cycles)," % CORE_PER_PIXEL,
         "a window row is ready once its last filtered row has been written, and the 17-slot ring holds the stream back",
-        "until the window rows that cover a slot have left the engine. This is the case of a workload that streams",
-        "one pixel every clk_pix period. Filter-bank writes to the banks are not modelled.",
+        "until the window rows that cover a slot have left the engine.",
+        "The time at which a row is ready is estimated from the pixel count, not from the channel unit's and",
+        "filter bank's pipelines, and filter-bank writes to the banks are not modelled, because they only take",
+        "bank cycles that no read uses.",
         "",
-        "Where the specification leaves a choice, the model takes these readings:",
+        "The model follows the request rules of the specification, among them the ones that cost cycles:",
         "",
-        "- A lane whose window an earlier retire has rejected makes no further requests and counts as done.",
-        "- When a retire ends a group, the tree that the retiring slot started in the same stage 0 is abandoned too,",
-        "  and that slot dispatches in its next pass, like the other slots of the group.",
-        "- A select repeated because a result still waits keeps the lanes' bytes and reads nothing again.",
-        "- An idle slot that takes tree 0 starts it in the same pass. An idle slot that takes a later tree",
-        "  reads that tree's row 0 in the pass and starts the tree in the next one.",
+        "- A lane served in the second read cycle asks for its next word only in the second read cycle,",
+        "  and the roots of a tree 0 that an idle slot starts at once are read in the second read cycle.",
+        "- The slots see a retire's rejections and a group's exit two cycles after the retire,",
+        "  so a rejected lane or a lane of an abandoned tree can still make one wasted request,",
+        "  and an abandoned tree can hold its slot for one more pass.",
+        "- The done lanes of a slot ask for the root words of its next tree in every pass until it starts.",
         "",
-        "Results",
-        "-------",
+        "Bench workload",
+        "--------------",
+        "",
+        "The bench's workload run streams %s with the reference classifier at pixel rate." % ", ".join(
+            "``%s``" % name for name in bench_names),
+        "At LANES = %d the model gives these figures for the same levels." % design,
+        "",
+    ]
+    lines += _table(["figure", "model", "bench"], [
+        ["busy cycles", measured.busy, "-"],
+        ["window-trees (sum over retired trees of the group's window count)", measured.evaluations, "-"],
+        ["tree_cycles, per group of %d windows" % design, "%.3f" % measured.tree_cycles, "%.2f" % bench],
+        ["cycles per tree for eight windows", "%.3f" % (measured.tree_cycles * eight), "%.2f" % (bench * eight)],
+    ])
+    lines += [
+        "The bench column is bench_tree_cycles of the last complete sign-off run (``runs/signoff.csv``).",
+        "",
+        "Reference frames",
+        "----------------",
         "",
         "The workload is the %d committed levels (%d windows) after ``classifier.hex`` (%d trees)." % (
             len(levels), windows, len(classifier.trees)),
         "tree_cycles is busy cycles times LANES over the sum of the group's window count over every retired tree.",
         "Replays count lane levels repeated because a bank was busy. Abandoned trees were issued to a group that left first.",
         "Fill is the share of slots that hold a tree in busy cycles.",
-        "At LANES = 8 and pixel rate the output buffer stalled the engine for %d cycles, and %d selects were repeated." % (
-            main8.stalls, main8.select_repeats),
+        "At LANES = %d and pixel rate the output buffer stalled the engine for %d cycles, and %d selects were repeated." % (
+            design, main.stalls, main.select_repeats),
         "",
     ]
     header = ["LANES", "tree_cycles (pixel rate)", "tree_cycles (rows ready)", "fill", "replays", "abandoned trees",
@@ -720,29 +903,33 @@ def write_record(path, command, classifier, light, levels, results, lanes_list):
     rows = []
     for lanes in lanes_list:
         pixel = results["main", lanes, "pixel"]
-        ready = results["main", lanes, "ready"]
-        rows.append([lanes, "%.3f" % pixel.tree_cycles, "%.3f" % ready.tree_cycles, "%.3f" % pixel.fill,
-                     pixel.replays, pixel.abandoned, pixel.retired, pixel.stream_hold])
+        rows.append([lanes, "%.3f" % pixel.tree_cycles, "%.3f" % results["main", lanes, "ready"].tree_cycles,
+                     "%.3f" % pixel.fill, pixel.replays, pixel.abandoned, pixel.retired, pixel.stream_hold])
     lines += _table(header, rows)
 
     lines += [
         "Words per level are the distinct feature words that the lanes of one tree need at each tree level,",
-        "and the bank load is reads per busy cycle, both at pixel rate.",
+        "and the bank load is reads per busy cycle, both at pixel rate. The reads are split by read cycle,",
+        "and the wasted requests are those of rejected lanes, of abandoned trees and of root words asked for",
+        "a next tree that did not start.",
         "",
     ]
-    header = ["LANES", "words at level 0", "level 1", "level 2", "level 3", "bank load (min to max)"]
+    header = ["LANES", "words at level 0", "level 1", "level 2", "level 3", "bank load (min to max)",
+              "reads (first, second)", "wasted requests"]
     rows = []
     for lanes in lanes_list:
         pixel = results["main", lanes, "pixel"]
         words = pixel.words_per_level()
         load = pixel.bank_load()
-        rows.append([lanes] + ["%.2f" % w for w in words] + ["%.2f to %.2f" % (min(load), max(load))])
+        rows.append([lanes] + ["%.2f" % w for w in words] + [
+            "%.2f to %.2f" % (min(load), max(load)),
+            "%d, %d" % tuple(pixel.read_cycles), sum(pixel.wasted)])
     lines += _table(header, rows)
 
-    parts = main8.breakdown()
+    parts = main.breakdown()
     share = parts["limit"] - 4.0
     lines += [
-        "At LANES = 8 and pixel rate, the cycles per tree split as follows.",
+        "At LANES = %d and pixel rate, the cycles per tree split as follows." % design,
         "",
     ]
     lines += _table(["item", "cycles per tree"], [
@@ -751,31 +938,31 @@ def write_record(path, command, classifier, light, levels, results, lanes_list):
         ["replays", "%.3f" % parts["replays"]],
         ["abandoned speculative trees", "%.3f" % parts["abandoned"]],
         ["idle slots (exits, row 0 reads, short rows)", "%.3f" % parts["idle"]],
-        ["tree_cycles", "%.3f" % main8.tree_cycles],
+        ["tree_cycles", "%.3f" % main.tree_cycles],
     ])
 
     lines += [
-        "Per level at LANES = 8 and pixel rate:",
+        "Per level at LANES = %d and pixel rate:" % design,
         "",
     ]
     rows = []
-    for (name, level, image), stats in zip(levels, main8.levels):
+    for (name, level, image), stats in zip(levels, main.levels):
         rows.append([level, "%dx%d" % (image.shape[1], image.shape[0]), stats.windows, stats.groups,
-                     stats.evaluations, stats.busy, "%.3f" % (stats.tree_cycles * main8.lanes), stats.detections])
+                     stats.evaluations, stats.busy, "%.3f" % (stats.tree_cycles * main.lanes), stats.detections])
     lines += _table(["level", "size", "windows", "groups", "evaluations", "busy cycles", "tree_cycles", "detections"], rows)
 
-    trees_per_group = light8.retired / max(1, sum(level.groups for level in light8.levels))
+    trees_per_group = light_run.retired / max(1, sum(level.groups for level in light_run.levels))
     lines += [
         "Light classifier",
         "----------------",
         "",
-        "``light_classifier.hex`` holds %d trees. At LANES = 8 and pixel rate it retires %.2f trees per group," % (
-            len(light.trees), trees_per_group),
-        "gives tree_cycles %.3f, and holds the stream back for %d cycles." % (light8.tree_cycles, light8.stream_hold),
+        "``light_classifier.hex`` holds %d trees. At LANES = %d and pixel rate it retires %.2f trees per group," % (
+            len(light.trees), design, trees_per_group),
+        "gives tree_cycles %.3f, and holds the stream back for %d cycles." % (light_run.tree_cycles, light_run.stream_hold),
         "The reference classifier retires %.2f trees per group and holds the stream back for %d cycles," % (
-            main8.retired / max(1, sum(level.groups for level in main8.levels)), main8.stream_hold),
+            main.retired / max(1, sum(level.groups for level in main.levels)), main.stream_hold),
         "so the engine keeps up with the pixel rate on the reference frames with either classifier.",
-        "With all rows ready, the reference classifier gives %.3f at LANES = 8." % ready8.tree_cycles,
+        "With all rows ready, the reference classifier gives %.3f at LANES = %d." % (ready.tree_cycles, design),
         "",
     ]
     with open(path, "w") as handle:
@@ -788,14 +975,18 @@ def main(argv=None):
     parser.add_argument("--lanes", type=int, nargs="+", default=[6, 7, 8, 9, 10])
     parser.add_argument("--output", default="runs/schedule_model.rst")
     args = parser.parse_args(argv)
-    if 8 not in args.lanes:
-        parser.error("LANES = 8 must be among the runs")
-    classifier, light, levels, results = run_reference(args.cases, args.lanes)
+    design = design_lanes()
+    if design not in args.lanes:
+        parser.error("LANES = %d of the RTL must be among the runs" % design)
+    bench_names = bench_levels()
+    bench = bench_figure()
+    classifier, light, levels, results = run_reference(args.cases, args.lanes, bench_names, design)
     command = "python3 -m model.schedule --output %s" % args.output
-    write_record(args.output, command, classifier, light, levels, results, args.lanes)
+    write_record(args.output, command, classifier, light, levels, results, args.lanes, design, bench_names, bench)
     print("wrote %s" % args.output)
-    figure = results["main", 8, "pixel"].tree_cycles
-    print("tree_cycles at LANES = 8, pixel rate: %.3f (limit 5.0)" % figure)
+    figure = results["bench", design, "pixel"].tree_cycles
+    print("tree_cycles of the bench workload at LANES = %d, pixel rate: %.3f (bench %.2f, limit 5.0)" % (
+        design, figure, bench))
     return 0
 
 

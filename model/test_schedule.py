@@ -16,17 +16,37 @@ class FakeGroup:
     def __init__(self, count):
         self.count = count
         self.live = [True] * count
+        self.rejected = {}
+
+    def live_at(self, time):
+        return tuple(time < self.rejected.get(i, time + 1) for i in range(self.count))
+
+    def valid_at(self, time):
+        return True
 
 
-def fake_task(words):
+def fake_task(words, level=0, late=False):
+    count = len(words)
     task = schedule.Task.__new__(schedule.Task)
-    task.group = FakeGroup(len(words))
-    task.level = [0] * len(words)
-    task.served = [False] * len(words)
-    task.done = [False] * len(words)
-    task.words = [words, [], [], []]
+    task.group = FakeGroup(count)
+    task.level = [level] * count
+    task.served = [False] * count
+    task.second = [False] * count
+    task.late = [late] * count
+    task.ghost = [0] * count
+    task.done = [False] * count
+    task.words = [[-1] * count for _ in range(4)]
+    task.words[level] = words
     task.needed = [set(), set(), set(), set()]
+    task.doomed = None
     return task
+
+
+def fake_engine(time=0):
+    engine = schedule.Engine.__new__(schedule.Engine)
+    engine.stats = schedule.Stats(8)
+    engine.time = time
+    return engine
 
 
 def word(bank, address):
@@ -74,10 +94,9 @@ class RecordLayoutTest(unittest.TestCase):
 class ArbitrationTest(unittest.TestCase):
     def arbitrate(self, older, newer):
         grants = [None] * schedule.BANKS
-        engine = schedule.Engine.__new__(schedule.Engine)
-        engine.stats = schedule.Stats(8)
-        engine._requests(older, grants)
-        engine._requests(newer, grants)
+        engine = fake_engine()
+        engine._requests(older, grants, True)
+        engine._requests(newer, grants, False)
         return grants
 
     def test_older_slot_first_and_merge(self):
@@ -102,6 +121,91 @@ class ArbitrationTest(unittest.TestCase):
         self.arbitrate(older, newer)
         self.assertEqual(older.served, [True] + [False] * 7)
 
+    def test_late_lane_asks_in_second_read_only(self):
+        older = fake_task([])
+        newer = fake_task([word(2, 5), word(2, 6)], level=1)
+        newer.late[0] = True
+        grants = self.arbitrate(older, newer)
+        self.assertEqual(grants[2], word(2, 6))
+        self.assertEqual(newer.served, [False, True])
+        self.assertEqual(newer.second, [False, False])
+
+    def test_late_lane_takes_a_first_read_of_its_word(self):
+        older = fake_task([])
+        newer = fake_task([word(2, 5), word(0, 3), word(2, 5)], level=2)
+        newer.late[0] = True
+        newer.late[1] = True
+        grants = self.arbitrate(older, newer)
+        self.assertEqual(grants[2], word(2, 5))
+        self.assertIsNone(grants[0])
+        self.assertEqual(newer.served, [True, False, True])
+
+    def test_tree_zero_roots_wait_for_second_read(self):
+        older = fake_task([word(1, 4)])
+        newer = fake_task([word(1, 4), word(1, 4)], late=True)
+        grants = self.arbitrate(older, newer)
+        self.assertEqual(grants[1], word(1, 4))
+        self.assertEqual(newer.served, [False, False])
+        self.assertEqual(newer.needed[0], {word(1, 4)})
+        engine = fake_engine()
+        engine._requests(newer, [None] * schedule.BANKS, True)
+        self.assertEqual(newer.served, [True, True])
+        self.assertEqual(newer.second, [True, True])
+
+
+class RejectionTest(unittest.TestCase):
+    def select(self, task, time):
+        slot = schedule.Slot()
+        slot.task = task
+        engine = fake_engine(time)
+        engine._select(slot)
+        return slot
+
+    def test_rejected_lane_makes_one_last_request(self):
+        # lane 0 took its byte from the second read, lane 1 from the first, lane 2 missed both
+        task = fake_task([word(0, 1), word(1, 2), word(2, 3), -1], level=1)
+        task.words[2] = [word(3, 4), word(4, 5), word(5, 6), -1]
+        task.served = [True, True, False, True]
+        task.second = [True, False, False, False]
+        task.group.rejected = {0: 20, 1: 20, 2: 20}
+        slot = self.select(task, 20)
+        self.assertIs(slot.task, task)
+        self.assertEqual(task.ghost, [2, 1, 1, 0])
+        self.assertEqual(task.level, [2, 2, 1, 2])
+        self.assertEqual(task.late, [True, False, False, False])
+
+        engine = fake_engine(21)
+        first = [None] * schedule.BANKS
+        engine._requests(task, first, False)
+        self.assertEqual(first, [None, None, word(2, 3), None, word(4, 5), None])
+        second = [None] * schedule.BANKS
+        engine._requests(task, second, True)
+        self.assertEqual(second, [None, None, None, word(3, 4), None, None])
+        self.assertEqual(task.done, [True, True, True, False])
+        self.assertEqual(engine.stats.wasted, [2, 1])
+
+    def test_lane_rejected_before_stage_2_asks_only_if_late(self):
+        task = fake_task([word(0, 1), word(1, 2), -1], level=1)
+        task.served = [True, True, True]
+        task.second = [True, False, False]
+        task.group.rejected = {0: 19, 1: 19}
+        self.select(task, 20)
+        self.assertEqual(task.ghost, [2, 0, 0])
+        self.assertEqual(task.done, [False, True, False])
+
+    def test_lane_rejected_a_pass_earlier_is_done(self):
+        task = fake_task([word(0, 1), -1], level=1)
+        task.served = [False, True]
+        task.group.rejected = {0: 16}
+        task.done = [True, False]
+        self.select(task, 20)
+        self.assertEqual(task.ghost, [0, 0])
+        engine = fake_engine(21)
+        grants = [None] * schedule.BANKS
+        engine._requests(task, grants, False)
+        engine._requests(task, grants, True)
+        self.assertEqual(grants, [None] * schedule.BANKS)
+
 
 class EngineTest(unittest.TestCase):
     def level_work(self, classifier, width, height, seed=11):
@@ -115,8 +219,23 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(stats.replays, 0)
         self.assertEqual(stats.abandoned, 0)
         share = 4.0 * stats.retired * 8 / stats.evaluations
-        self.assertLess(stats.tree_cycles, share + 0.05)
         self.assertGreaterEqual(stats.tree_cycles, share)
+
+        # The next group's tree 0 starts four cycles after the retire that ends a group, so each
+        # exit leaves one slot idle for a pass. The rest is the start and end of the level.
+        exits = sum(level.groups for level in stats.levels)
+        idle = schedule.SLOTS * stats.busy - stats.slot_cycles
+        self.assertGreaterEqual(idle, 4 * exits)
+        self.assertLess(idle, 4 * exits + 8 * schedule.SLOTS)
+
+    def test_exit_frees_the_table_entry_two_cycles_late(self):
+        # Groups 0 to 3 start in cycles 0 to 3 and retire their only tree in cycles 16 to 19.
+        # Group 4 takes the entry of group 0 in cycle 20 and retires in cycle 36.
+        classifier = fixed_classifier(1, (15, 0, 0, 0), cascade=1 << 17)
+        work = self.level_work(classifier, 188, 64)
+        stats = schedule.simulate(work, classifier, 8)
+        self.assertEqual(stats.levels[0].groups, 5)
+        self.assertEqual(stats.busy, 37)
 
     def test_shared_words_need_no_replay(self):
         classifier = fixed_classifier(4, (2, 3, 5, 0))

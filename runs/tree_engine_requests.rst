@@ -67,3 +67,8 @@ The same flow on the new RTL (trial placement ``v16``)::
 The filter bank's adder trees are now the worst paths, followed by the detection queue, the
 feature store's request address and the bank grants. Placed timing is not yet within 5% of the
 period.
+
+With the new lanes, a lane whose byte came from the second read cycle asks for its next word only
+in the second read cycle, so that its compare stays out of the bank arbitration. The specification
+states the rule under Tree engine, Read cycles. The schedule model follows it and gives 4.75 for
+the bench's workload levels (Tree engine schedule model, section Bench workload).
