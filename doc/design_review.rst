@@ -173,5 +173,10 @@ Four changes against the plan were reviewed in the same way from the statement o
      - low
      - Within one word operation the read of row y - 2 is issued before the write of row y to the same address.
      - Bench runs backpressure and pixel_rate (channel unit stalled mid-row, every record compared).
+   * - R7
+     - In the RTL a lane served in the second read cycle asks for its next word only in the second read cycle, a rejected lane or a lane of an abandoned tree still makes one request, and an exit reaches the slots two cycles after the retire. The schedule model had none of this, and the Tree engine section stated only the first rule, with every root read in the second read cycle. The model gave 4.64 cycles per tree on the reference frames and 4.56 on the bench's four workload levels, where the bench measures 4.74.
+     - low
+     - None in the RTL, which is frozen and whose records match the reference model. The Tree engine section (Read cycles, Rejections, Exit) and the schedule model now follow the RTL, and the model gives 4.75 on those levels.
+     - Run record Tree engine schedule model, section Bench workload. Model unit tests of the read cycles, rejections and exit timing. Bench run workload (FIGURE tree_cycles).
 
 The review found no fault in the filter arithmetic, the line_ram word count and access budget (89 to 92% of the cycles at widths 32 to 480), or the bank map (every bank holds 510 words, and any three consecutive words of a channel row lie in three different banks).
