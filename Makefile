@@ -181,9 +181,11 @@ FORCE:
 # clock tree, repair, routing and hand-off views
 RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS := $(FLOW)/views
-VIEW_FILES := $(foreach corner,slow typ fast,$(VIEWS)/harmonium_$(corner).lib) $(VIEWS)/harmonium.lef \
+MODELS := func:slow func:typ func:fast shift:slow
+VIEW_FILES := $(foreach model,$(MODELS),$(VIEWS)/harmonium_$(subst :,_,$(model)).lib) $(VIEWS)/harmonium.lef \
 	$(VIEWS)/harmonium_func.sdc $(VIEWS)/harmonium_shift.sdc \
-	$(VIEWS)/harmonium.gds $(VIEWS)/harmonium.v $(VIEWS)/harmonium_pg.v $(VIEWS)/harmonium.spef
+	$(VIEWS)/harmonium.gds $(VIEWS)/harmonium.v $(VIEWS)/harmonium_pg.v \
+	$(foreach corner,slow typ fast,$(VIEWS)/harmonium_$(corner).spef)
 
 .PHONY: cts repair global-route route eco fill final gds views picture signoff check-final-cells
 
@@ -268,18 +270,26 @@ $(FLOW)/final.gds: $(STAMPS)/gds
 		|| { tail -20 $(LOGS)/11_gds.log; exit 1; }
 	grep -E "^gds: " $(LOGS)/11_gds.log
 
-# One session a corner for the timing models, and one a mode for the SDC.
+# One session a corner and mode for the timing models, and one a mode at the
+# slow corner for the SDC. The GDS holds the kit's SRAM layouts (flow/gds.py
+# copies them in), so the SoC streams it in as it is, with nothing to merge.
 $(VIEW_FILES) &: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final_pg.v flow/views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
-	for view in func:slow func:typ func:fast shift:typ; do \
-		VIEW_MODE=$${view%%:*} VIEW_CORNER=$${view##*:} $(OPENROAD) flow/views.tcl > $(LOGS)/12_views_$${view/:/_}.log 2>&1 \
+	for view in $(MODELS) sdc:func sdc:shift; do \
+		case $$view in \
+			sdc:*) settings="VIEW_SDC=1 VIEW_MODE=$${view#sdc:} VIEW_CORNER=slow" ;; \
+			*) settings="VIEW_MODE=$${view%%:*} VIEW_CORNER=$${view##*:}" ;; \
+		esac; \
+		env $$settings $(OPENROAD) flow/views.tcl > $(LOGS)/12_views_$${view/:/_}.log 2>&1 \
 			|| { tail -20 $(LOGS)/12_views_$${view/:/_}.log; exit 1; }; \
 		grep -E "^views: " $(LOGS)/12_views_$${view/:/_}.log; \
 	done
 	cp $(FLOW)/final.gds $(VIEWS)/harmonium.gds
 	cp $(FLOW)/final.v $(VIEWS)/harmonium.v
 	cp $(FLOW)/final_pg.v $(VIEWS)/harmonium_pg.v
-	cp $(FLOW)/final.spef $(VIEWS)/harmonium.spef
+	cp $(FLOW)/final_slow.spef $(VIEWS)/harmonium_slow.spef
+	cp $(FLOW)/final.spef $(VIEWS)/harmonium_typ.spef
+	cp $(FLOW)/final_fast.spef $(VIEWS)/harmonium_fast.spef
 
 runs/layout.png: $(FLOW)/final.gds flow/picture.py
 	python3 flow/picture.py $(FLOW)/final.gds $@
