@@ -187,7 +187,7 @@ VIEW_FILES := $(foreach model,$(MODELS),$(VIEWS)/harmonium_$(subst :,_,$(model))
 	$(VIEWS)/harmonium.gds $(VIEWS)/harmonium.v $(VIEWS)/harmonium_pg.v \
 	$(foreach corner,slow typ fast,$(VIEWS)/harmonium_$(corner).spef)
 
-.PHONY: cts repair global-route route eco fill final gds views picture signoff check-final-cells
+.PHONY: cts repair global-route route eco fill final gds views compare-views picture signoff check-final-cells
 
 cts: $(FLOW)/05_cts.odb
 repair: $(FLOW)/06_repair.odb
@@ -290,6 +290,18 @@ $(VIEW_FILES) &: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final_slow.spef $(
 	cp $(FLOW)/final_slow.spef $(VIEWS)/harmonium_slow.spef
 	cp $(FLOW)/final.spef $(VIEWS)/harmonium_typ.spef
 	cp $(FLOW)/final_fast.spef $(VIEWS)/harmonium_fast.spef
+
+# The comparison names the run that built the database: give it as
+# VIEWS_RUN, or the checkout's commit stands for it.
+VIEWS_RUN ?= scripts of $(shell git rev-parse --short HEAD)
+
+compare-views: $(VIEW_FILES) scripts/compare_views.tcl
+	@mkdir -p $(LOGS)
+	for view in $(MODELS); do \
+		VIEW_MODE=$${view%%:*} VIEW_CORNER=$${view##*:} $(OPENROAD) scripts/compare_views.tcl > $(LOGS)/13_compare_$${view/:/_}.log 2>&1 \
+			|| { tail -20 $(LOGS)/13_compare_$${view/:/_}.log; exit 1; }; \
+	done
+	VIEWS_RUN="$(VIEWS_RUN)" tclsh scripts/compare_views.tcl
 
 runs/layout.png: $(FLOW)/final.gds flow/picture.py
 	python3 flow/picture.py $(FLOW)/final.gds $@
