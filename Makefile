@@ -303,8 +303,8 @@ compare-views: $(VIEW_FILES) scripts/compare_views.tcl
 	done
 	VIEWS_RUN="$(VIEWS_RUN)" tclsh scripts/compare_views.tcl
 
-runs/layout.png: $(FLOW)/final.gds flow/picture.py
-	python3 flow/picture.py $(FLOW)/final.gds $@
+runs/layout.png: $(FLOW)/final.def flow/picture.py
+	python3 flow/picture.py $(FLOW)/final.def $@
 
 check-final-cells: $(FLOW)/final.v $(FLOW)/final.gds
 	python3 scripts/check_cells.py --cells $(CELLS) $(FLOW)/final.v $(FLOW)/final.gds
