@@ -107,3 +107,21 @@ Both fail the run with the same line, at the first level whose words have been m
      - 5, 11, 25, 95
 
 Survivor 5 (``flush_row[5]`` stuck at 1) and survivor 11 (``add_step`` stuck at 1, survivor 10 above) are argued equivalent above. 25 is unchanged from the draws above. 95 (control), ``free & ~flush_pending`` stuck at 1 in the filter bank's ``take_extra_end``, was not examined again. The bench check passed, and the ten runs simulate 14.8 ms (14.5 ms before, the new levels add 0.29 ms to ``conflicts``). Sign-off reported 48 s for all runs at a load average of 18 to 19, and about 31 s on a quiet machine follows from the simulated time. Coverage is 99.8% of lines and 99.8% of branches. Seeds 2 and 3 were not run again.
+
+Survivors 25 and 95 of the default draw
+---------------------------------------
+
+Both survivors were applied to a copy of the RTL with ``tests/mutant.sh``, which patches a copy in the build folder, runs the bench on it with ``tests/bench.sh`` and passes only when a run fails. The patches are kept in ``tests/mutants``.
+
+* 95, ``free & ~flush_pending`` stuck at 1 in ``take_extra_end``, is now caught by ``pixel_rate``. The end token of a read-back then also starts in a cycle in which another job is still running. After the flush job of the last column the token waits for room in the output, 21 cycles at 65 columns, and while it waits the first cells of the next level are written to row_ram in jobs of two cycles. A token that starts in the first cycle of such a job cuts it, and the word that holds channels 8 and 9 of that cell is never written. ``pixel_rate`` now leaves one idle clk_pix period between 260x64 and 36x64, which puts the first cell's write into that wait, and the row-0 classifier sees the stale channels.
+
+  ::
+
+     case 14, 146150 words sent, 547 records taken, at 1995.659 us
+     BENCH FAIL unexpected detection level 11 x 0 y 0 score 518; next expected is entry 547, detection level 11 x 0 y 0 score 475
+
+  The catch depends on the phase of the two clocks at that level. With no idle period, or with two to four, the write starts one or two cycles away from the end of the wait and the mutant passes.
+
+* 25, group 2's waiting flag kept on a dispatch and cleared without one, still survives all ten runs. The flag only matters if entry 2 of the group table receives a tree in each of the two cycles after its allocation. The second of these dispatches goes to entry 2 only when every older group in the table has issued all of its trees. The third slot then starts tree 0 again, or copies tree 0's first row into tree 2, and tree 2 is never issued, which hangs the level or changes a score. Entry 2 is allocated only while entries 0 and 1 hold groups. At the start of a window row the row's groups enter in consecutive cycles, so the older ones still have trees to issue, and a group that enters during a stall loses the flag before any dispatch, which only changes timing.
+
+  A monitor on the group table, in a copy of the RTL outside the repository, counted dispatches after each allocation of entry 2 over about 150 classifiers and level sequences: 3 to 60 trees, cascades that reject none to 60% of the windows, widths of 32 to 480 with one to five groups a window row, tall levels, det_ready held low over several pixel rows, random det_ready stalls and pixel gaps. Of 1335 allocations of entry 2, 1054 were followed by a dispatch to it in the next cycle and none by a second. A further 100 random configurations run on the mutated copy never started a tree out of order. No test at the ports was found that reaches the state. Still a survivor.

@@ -547,7 +547,15 @@ def run_pixel_rate(lanes):
     s.configure(row_zero_classifier())
     s.drain()
     s.pause(2)
-    for number, (width, height) in enumerate([(260, 64), (36, 64), (276, 64), (32, 64)], len(levels)):
+
+    # At 65 columns the end-of-level token of the read-back waits for output room until 21 cycles
+    # after the last column. One idle clk_pix period before 36x64 makes the write of its first cell
+    # start in that wait, so an end token taken in the middle of that write would lose channels 8 and 9.
+    s.label("260x64, one idle clk_pix period and 36x64, read-back against the next level")
+    s.level(len(levels), 260, 64)
+    s.idle(1)
+    s.level(len(levels) + 1, 36, 64)
+    for number, (width, height) in enumerate([(276, 64), (32, 64)], len(levels) + 2):
         s.label(f"{width}x{height} without gaps, read-back against the next level")
         s.level(number, width, height)
     s.drain()
