@@ -4,7 +4,7 @@ CHECK_NETLIST ?= $(FLOW)/final.v
 CHECK_CHAINS ?= $(FLOW)/reports/scan_chains.txt
 
 .PHONY: check-outline check-hold-buffers check-skew check-clock-slew scan-shift \
-	check-outline-bad check-hold-buffers-bad check-skew-bad check-clock-slew-bad scan-shift-bad
+	check-outline-bad check-hold-buffers-bad check-skew-bad check-clock-slew-bad scan-shift-bad check-eco-bad
 
 # targets on the final layout that sign-off does not measure
 check-outline: $(CHECK_LAYOUT)
@@ -83,3 +83,14 @@ scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
 		> $(CHECKS)/scan_shift_bad.log 2>&1; then echo "scan_shift passed a cut chain"; exit 1; fi
 	grep "scan_shift: FAIL chain" $(CHECKS)/scan_shift_bad.log
 	@echo "scan-shift-bad: rejected as expected"
+
+# The routed database before its ECO rounds still misses setup or hold, so the
+# ECO stage's timing check must stop on it.
+check-eco-bad: $(FLOW)/08_detail_route.odb
+	@mkdir -p $(CHECKS)/eco_bad
+	cp $(FLOW)/08_detail_route.odb $(CHECKS)/eco_bad/08_eco.odb
+	for corner in slow fast; do cp $(FLOW)/08_detail_route_$$corner.spef $(CHECKS)/eco_bad/08_eco_$$corner.spef; done
+	@if FLOW=$(CHECKS)/eco_bad CHECK_MODE=func $(OPENROAD) flow/eco_check.tcl > $(CHECKS)/eco_check_bad.log 2>&1; then \
+		echo "eco_check passed a database before its ECO rounds"; exit 1; fi
+	grep -E "^eco_check: (func|FAIL)" $(CHECKS)/eco_check_bad.log
+	@echo "check-eco-bad: rejected as expected"
