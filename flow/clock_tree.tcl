@@ -166,7 +166,8 @@ proc report_spread {label clock} {
 
 # Pads on the routed tree
 # The registers under a pad that all arrive at or after the target can lose the
-# pad. offset holds the delay that the removals take from each register.
+# pad, with the delay that extraction gives it (pad_measured). offset holds the
+# delay that the removals take from each register.
 proc lowest_below {node} {
     global children sinks latency lowest
     if {[info exists lowest($node)]} {
@@ -189,9 +190,9 @@ proc lowest_below {node} {
 
 proc plan_trims {node removed target} {
     global children sinks offset trims
-    if {[regexp {^clock_(trim_)?pad_[0-9]+$} $node] && [lowest_below $node] - $removed >= $target} {
+    if {[info exists ::pad_measured($node)] && [lowest_below $node] - $removed >= $target} {
         lappend trims $node
-        set removed [expr {$removed + $::pad_delay}]
+        set removed [expr {$removed + $::pad_measured($node)}]
     }
     if {[info exists children($node)]} {
         foreach child $children($node) {
@@ -243,4 +244,37 @@ proc plan_clock {clock target} {
         set late [expr {max($late, $latency($pin))}]
     }
     return $late
+}
+
+# Delay of every pad from its extracted wires. New pads are planned with the
+# median of those in front of registers and of those in front of tree buffers,
+# the latter with the configured step for the slower edge that the buffer sees.
+proc measure_pads {} {
+    global pad_measured
+    array unset pad_measured
+    set register_delays {}
+    set buffer_delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clock_(trim_)?pad_[0-9]+$} $name]} {
+            continue
+        }
+        set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        set pad_measured($name) $delay
+        set load [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] \
+            {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        if {[[[$load getInst] getMaster] getName] in $::clock_buffers} {
+            lappend buffer_delays $delay
+        } else {
+            lappend register_delays $delay
+        }
+    }
+    if {[llength $register_delays] < 10 || [llength $buffer_delays] < 10} {
+        error "clock_tree: too few pads to measure ([llength $register_delays] before registers, [llength $buffer_delays] before buffers)"
+    }
+    set step [expr {$::pad_delay_buffer - $::pad_delay}]
+    set ::pad_delay [lindex [lsort -real $register_delays] [expr {[llength $register_delays] / 2}]]
+    set ::pad_delay_buffer [expr {[lindex [lsort -real $buffer_delays] [expr {[llength $buffer_delays] / 2}]] + $step}]
+    puts [format "%s: %d pads measured, %.3f ns before a register and %.3f ns before a tree buffer" \
+        $::log_prefix [array size pad_measured] $::pad_delay $::pad_delay_buffer]
 }

@@ -67,6 +67,7 @@ if {$mode eq "clock"} {
     foreach clock {clk_core clk_pix} {
         report_spread extracted $clock
     }
+    measure_pads
 
     set arrivals {}
     foreach clock {clk_core clk_pix} {
