@@ -88,9 +88,11 @@ proc plan_pads {clock target} {
 
 # The first pad in front of a tree buffer costs more than the rest, because
 # the buffer then sees a slower edge.
+# A register may end up to pad_overshoot after the target.
 proc pad_count {need load} {
     set first [expr {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]] ? \
         $::pad_delay_buffer : $::pad_delay}]
+    set need [expr {$need + $::pad_overshoot}]
     if {$need < $first} {
         return [list 0 0.0]
     }
@@ -124,6 +126,7 @@ proc distribute_pads {node applied target} {
 set pad_serial 0
 set log_prefix cts
 set pad_prefix clock_pad
+set pad_overshoot 0.0
 proc insert_pads {pin count} {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set place [list [microns [$box xMin]] [microns [$box yMin]]]

@@ -63,6 +63,7 @@ if {$mode eq "clock"} {
     source flow/clock_tree.tcl
     set log_prefix eco
     set pad_prefix clock_trim_pad
+    set pad_overshoot $clock_trim_overshoot
     unset_timing_derate
     foreach clock {clk_core clk_pix} {
         report_spread extracted $clock

@@ -31,8 +31,12 @@ set pad_delay 0.11
 set pad_delay_buffer 0.16
 set balance_passes 2
 
-# On the routed tree no register may stay more than this after the target.
+# On the routed tree no register may stay more than clock_trim_tolerance after
+# the target, and a pad may take a branch clock_trim_overshoot past it. Without
+# the overshoot, a branch that lacks a little less than a pad in front of a tree
+# buffer is padded register by register.
 set clock_trim_tolerance 0.1
+set clock_trim_overshoot 0.05
 
 # SRAM clock pins
 set sram_clock_lead 0.4
