@@ -164,6 +164,13 @@ bench:
 xsim:
 	scripts/xsim.sh
 
+# Proofs that two mutants of the filter bank change no output of the feature store, outside the
+# landing checks because each takes minutes. The self-test must refute a visible change first.
+.PHONY: equivalence
+equivalence:
+	python3 tests/equivalence/prove.py --self-test
+	python3 tests/equivalence/prove.py
+
 # the landing checks
 ci: model
 	signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci

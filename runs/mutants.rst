@@ -125,3 +125,58 @@ Both survivors were applied to a copy of the RTL with ``tests/mutant.sh``, which
 * 25, group 2's waiting flag kept on a dispatch and cleared without one, still survives all ten runs. The flag only matters if entry 2 of the group table receives a tree in each of the two cycles after its allocation. The second of these dispatches goes to entry 2 only when every older group in the table has issued all of its trees. The third slot then starts tree 0 again, or copies tree 0's first row into tree 2, and tree 2 is never issued, which hangs the level or changes a score. Entry 2 is allocated only while entries 0 and 1 hold groups. At the start of a window row the row's groups enter in consecutive cycles, so the older ones still have trees to issue, and a group that enters during a stall loses the flag before any dispatch, which only changes timing.
 
   A monitor on the group table, in a copy of the RTL outside the repository, counted dispatches after each allocation of entry 2 over about 150 classifiers and level sequences: 3 to 60 trees, cascades that reject none to 60% of the windows, widths of 32 to 480 with one to five groups a window row, tall levels, det_ready held low over several pixel rows, random det_ready stalls and pixel gaps. Of 1335 allocations of entry 2, 1054 were followed by a dispatch to it in the next cycle and none by a second. A further 100 random configurations run on the mutated copy never started a tree out of order. No test at the ports was found that reaches the state. Still a survivor.
+
+Equivalence runs for survivors 5 and 11
+---------------------------------------
+
+Survivor 5 (``u_filter_bank.flush_row[5]`` stuck at 1) and survivor 11 (``add_step`` stuck at 1 in the state enable of filter 0 of fb_tree 1) had been argued equivalent above without a proof. ``make equivalence`` now runs an equivalence proof of each (``tests/equivalence/prove.py``, with the changes as patches beside it). The Testbench document, section Equivalence proofs, describes the miter, the cut SRAMs, the clock gates turned into enables and the assumed token stream of the channel unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Scope
+     - Proof
+     - Result
+   * - 11, ``add_step``
+     - filter bank ports and every named signal
+     - lemma by abc pdr after scorr, miter by k-induction (smtbmc z3, depth 2)
+     - proved
+   * - 5, ``flush_row[5]``
+     - feature store ports, outputs only
+     - abc pdr after scorr
+     - undecided after 3000 s
+   * - 5, ``flush_row[5]``
+     - feature store ports and every named signal, info fields held to a relation
+     - lemma by abc pdr after scorr, miter by k-induction (smtbmc z3, depth 2)
+     - miter proved with the lemma assumed, lemma undecided after 1500 s, so undecided
+
+For ``add_step`` the lemma states that, in fb_tree 1, add_pass is 0 without a step only while filter 0's state and the column sums are still zero, which holds before the first job after a reset and never after it. abc pdr proved it in 3 s on the frozen RTL. With it assumed, every named signal of the two filter banks is equal in every cycle, which k-induction showed in 263 s.
+
+::
+
+   SBY  5:42:58 [lemma_task] summary: engine_0 (abc pdr) returned PASS
+   equivalence: lemma of add_step on the frozen RTL PROVED (PASS after 3 s, abc scorr; pdr)
+   SBY  5:47:21 [proof] summary: successful proof by k-induction.
+   SBY  5:47:21 [proof] DONE (PASS, rc=0)
+   EQUIVALENCE PROVED add_step (PASS after 263 s, smtbmc z3)
+
+For ``flush_row`` the changed bit reaches only bits 14:8 of the info field of column items in the filter bank's output queue. Those bits leave as fb_row, which the feature store never reads, and as fb_data in the idle state, where fb_valid is low. The proof compares the two designs at the feature store's ports. It holds the info fields and fb_data to a relation (equal except bits 14:8 of a column item, and fb_data equal while fb_valid is high) and compares every other named signal. It needs a lemma of the frozen RTL: the output queue sends a token only while the item at its head is a token. With the lemma assumed, k-induction proved the miter in about 13 minutes (a run of the relation alone, outside ``make equivalence``). abc pdr did not prove the lemma within 1500 s, and the proof of the outputs alone, without a lemma, was still open after 3000 s. The change therefore stays argued but not proved, as recorded for the earlier draws.
+
+::
+
+   EQUIVALENCE UNDECIDED flush_row (TIMEOUT after 3000 s, abc scorr; pdr)
+   equivalence: lemma of flush_row on the frozen RTL UNDECIDED (TIMEOUT after 1500 s, abc scorr; pdr)
+
+The lemma rests on the count of the output queue, which never exceeds two because a job that opens a group or sends a token waits for room. A lemma that states that count directly was not tried.
+
+``--self-test`` refutes a level-start token with bit 7 inverted (a counterexample of 13 cycles, confirmed by abc bmc3 on the same model) and does not prove extra loads of filter 2's state after every job (k-induction undecided, as it must be at depth 2), and passes.
+
+::
+
+   SBY  5:49:24 [proof] summary:   failed assertion proof.u_design._witness_.assert_auto_miter_cc_273_create_miter_equiv_985 at  step 13
+   EQUIVALENCE FAILED start_token (FAIL after 101 s, abc scorr; pdr)
+   EQUIVALENCE UNDECIDED add_step_late (UNKNOWN after 97 s, smtbmc z3)
+   EQUIVALENCE SELF-TEST PASS
+
+A first version of the miter compared the filter bank alone with free inputs on the channel unit side. It failed on token streams that the channel unit never sends (cells out of raster order, which overfill the output queue), and on registers of the stream monitor that started at random, which is why the token stream is now assumed and the monitor starts with no level open.
