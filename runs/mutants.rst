@@ -180,3 +180,42 @@ The lemma rests on the count of the output queue, which never exceeds two becaus
    EQUIVALENCE SELF-TEST PASS
 
 A first version of the miter compared the filter bank alone with free inputs on the channel unit side. It failed on token streams that the channel unit never sends (cells out of raster order, which overfill the output queue), and on registers of the stream monitor that started at random, which is why the token stream is now assumed and the monitor starts with no level open.
+
+Draws 2 and 3 on the frozen RTL
+-------------------------------
+
+``signoff run signoff/harmonium.toml --only lock,design,bench,mutants --seed 2`` and ``--seed 3``, each with ``-j 2``, on the RTL frozen at 03f5c3a and the bench of the commit that added the ``pixel_rate`` change above (before the hang bound). Both runs passed every check. The bench check reported 49 s and 46 s for all runs, with both draws running side by side at a load average of 9 to 16. The mutants check took 1205 s and 994 s. The numbers differ from the seed 2 and seed 3 tables above, which were drawn from an earlier RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught, all
+     - Caught, control
+     - Proved equivalent or set aside by the tool
+     - Survivors
+   * - seed 2
+     - 27 of 30
+     - 18 of 20
+     - 12, 19 proved, 5 set aside
+     - 14, 20, 27, 103, 109
+   * - seed 3
+     - 28 of 30
+     - 18 of 20
+     - 11, 22 proved, 17 set aside
+     - 16, 31, 97, 99
+
+Seed 2:
+
+* 14, ``u_tree_engine.bank[3].u_bank.grant_addr`` never reset. Equivalent, as survivor 15 of the earlier seed 2 draw: a lane reads the granted address only while grant_valid, which is reset, is set, and both are loaded at the same edge.
+* 20 and 109 (control), bank_ram5 and bank_ram3 read-enabled during writes (``~we`` stuck at 1 in the read enable of the wrapper). The macro then writes through to its output. That matters only when the engine stalls with a read of that bank still to be registered and a filter word is written to the same bank during the stall. No run makes that coincide. Still survivors.
+* 27, ``~done3`` stuck at 1 in lane 1's step. A lane that is done steps through its tree, but it makes no request while done and its leaf is taken only by a lane that is not. Taken as equivalent without a proof, as before.
+* 103 (control), ``~is_word`` stuck at 1 in the channel unit's window stage ``keep``. A word without cells is then handed to the sums stage, which drops it itself, one cycle later. Timing only. Still a survivor.
+
+Seed 3:
+
+* 16, ``u_channel_unit.u_window.g_lane[0].u_lane.diff_y`` never reset. The register is loaded at every gradient step, and its magnitude and bin are summed only for tokens that follow a step. Taken as equivalent without a proof.
+* 31, ``next_ok`` stuck at 1 in stage 0's test of a slot's next tree, and 97 (control), ``own_oldest`` inverted. Both change only the bank timing and which group a free slot serves first, as recorded for the earlier draw. Still survivors.
+* 99 (control), ``u_det_queue.store_empty`` stuck at 0. The drawn change removes the direct load of the output register from the input (``take_push``), so every record passes through the store and reaches det_valid one cycle later, with order and content unchanged. The interface sets no latency for the detection stream. A copy with only that term removed passes all ten runs, and a copy with ``store_empty`` held at 0 in all its uses fails ``config`` at its first record, so the draw is the former. Still a survivor.
+
+The default draw was not run on this bench. Its run in the landing checks, after the hang bound was added, is recorded below.
