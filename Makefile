@@ -171,6 +171,12 @@ equivalence:
 	python3 tests/equivalence/prove.py --self-test
 	python3 tests/equivalence/prove.py
 
+# The bench's hang bound must be seen to fail: a copy of the RTL that closes the workload's
+# 480x288 level late must fail the workload run on that check.
+.PHONY: hang-check
+hang-check:
+	tests/mutant.sh --expect "no closing record within" tests/mutants/level_stall.patch test=workload
+
 # the landing checks
 ci: model
 	signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci

@@ -129,6 +129,12 @@ module harmonium_tb;
     int parser_head;
     int optional_low;
 
+    // hang bounds of the closing records still to come, in the model's order
+    int  bounds [$];
+    int  bound_cycles;
+    int  bounds_early;
+    real bound_share;
+
     // reset monitor state
     int  pix_edges_in_pix_reset;
     int  pix_edges_in_core_reset;
@@ -236,8 +242,33 @@ module harmonium_tb;
         if (record[47:45] == 3'd1 || record[47:45] == 3'd2) begin
             closings_taken++;
             last_busy = record[26:0];
+            settle_bound();
         end
         advance_heads();
+    endfunction
+
+    // A closing record can arrive before the operation that ended its level has armed the bound.
+    function automatic void settle_bound();
+        if (bounds.size() > 0) begin
+            if (bound_cycles * 100.0 / bounds[0] > bound_share) begin
+                bound_share = bound_cycles * 100.0 / bounds[0];
+            end
+            void'(bounds.pop_front());
+        end else begin
+            bounds_early++;
+        end
+        bound_cycles = 0;
+    endfunction
+
+    function automatic void arm_bound(int cycles);
+        if (bounds_early > 0) begin
+            bounds_early--;
+        end else begin
+            if (bounds.size() == 0) begin
+                bound_cycles = 0;
+            end
+            bounds.push_back(cycles);
+        end
     endfunction
 
     // the busy-cycle count runs from the core reset and never exceeds the cycles since then;
@@ -320,6 +351,9 @@ module harmonium_tb;
         end
         matched[head] = 1'b1;
         optional_low = head + 1;
+        bounds.delete();
+        bound_cycles = 0;
+        bounds_early = 0;
         if (parser_head < head) begin
             fail($sformatf("core reset while %s is outstanding", describe(parser_head)));
         end
@@ -455,6 +489,13 @@ module harmonium_tb;
                 if (det_valid_sampled && det_ready_sampled) begin
                     check_busy(det_data_sampled);
                     take_record(det_data_sampled);
+                end
+                if (bounds.size() > 0 && det_ready_sampled) begin
+                    bound_cycles++;
+                    if (bound_cycles > bounds[0]) begin
+                        fail($sformatf("no closing record within %0d clk_core cycles with det_ready high after its level ended; next expected is %s",
+                                       bounds[0], describe(head)));
+                    end
                 end
             end
             core_reset_since_edge = 1'b0;
@@ -669,6 +710,7 @@ module harmonium_tb;
         #(3000.0);
         $display("%0d words sent, %0d records (%0d detections, %0d closing records), %0.1f us",
                  words_sent, records_taken, detections_taken, closings_taken, $realtime / 1000.0);
+        $display("closing records took at most %0.1f%% of their hang bounds", bound_share);
         $display("BENCH PASS");
         stop();
     endtask
@@ -702,6 +744,9 @@ module harmonium_tb;
         head = 0;
         parser_head = 0;
         optional_low = 0;
+        bound_cycles = 0;
+        bounds_early = 0;
+        bound_share = 0.0;
         pix_edges_in_pix_reset = 0;
         pix_edges_in_core_reset = 0;
         pix_edges_after_pix_release = 2;
@@ -836,6 +881,7 @@ module harmonium_tb;
                         8'd5: load_frame(argument[7:5], argument[4:0]);
                         8'd6: tree_cycles_limit = argument[23:0] / 100.0;
                         8'd7: compare_busy(argument[23:0]);
+                        8'd8: arm_bound(argument[23:0]);
                         default: fail($sformatf("stimulus ends without END at op %0d", program_counter - 1));
                     endcase
                 end

@@ -75,6 +75,24 @@ READY_TOGGLE = 3
 READY_LOW = 4
 
 NO_CASCADE = -(1 << 18)
+
+# Hang bound of a level, in clk_core cycles with det_ready high. The bench counts them from the end
+# of the operation that sent the level's last word, or from the previous closing record if that
+# arrives later, and fails when the level's closing record has not arrived by then.
+#
+# A window row needs 16 of the feature store's 17 filtered rows, so at most two window rows wait
+# there unreleased, and the pixel FIFO, the channel unit and the filter bank hold the data of at
+# most four more. After the last word the engine therefore scores at most the level's last six
+# window rows. A tree's score lands at most 20 cycles after its first node read without replays,
+# so 20 cycles for every tree that a group of those rows evaluates allows for one busy slot out of
+# four, or four times the specification's average of 5.0. The read-back of the last filtered row
+# adds three cycles a column, each detection one cycle in the queue, and 2000 cycles cover the
+# pipelines, replays and the drain of the pixel FIFO.
+BOUND_WINDOW_ROWS = 6
+BOUND_TREE_CYCLES = 20
+BOUND_COLUMN_CYCLES = 3
+BOUND_PIPELINE = 2000
+
 WORDS_PER_ENTRY = {hm.TARGET_FILTER: 2, hm.TARGET_TREE: 8, hm.TARGET_COUNT: 1, 3: 1}
 
 
@@ -119,6 +137,8 @@ class Stimulus:
         self.snapshot_model = None
         self.snapshot_records = 0
         self.level_number = 0
+        self.bounds = []
+        self.results = 0
         self.op(OP_SET, (1 << 24) | lanes)
 
     # primitives
@@ -138,6 +158,8 @@ class Stimulus:
 
     def collect(self, before, word=None):
         new = self.model.records[before:]
+        results = self.model.levels[self.results:]
+        self.results = len(self.model.levels)
         for index, record in enumerate(new):
             kind = (record >> 45) & 7
             if kind == hm.KIND_DETECTION:
@@ -151,6 +173,28 @@ class Stimulus:
             else:
                 kind_class = ENGINE_ORDERED
             self.expected.append((kind_class, hm.mask_busy(record)))
+            if kind in (hm.KIND_END_OF_LEVEL, hm.KIND_LEVEL_ERROR):
+                number = (record >> 40) & 0x1F
+                result = next((result for result in results if result.level == number), None)
+                if result is not None:
+                    results.remove(result)
+                self.bounds.append(self.closing_bound(result))
+
+    def closing_bound(self, result):
+        if result is None:
+            return BOUND_PIPELINE
+        group_trees = 0
+        for row in result.windows.exit_tree[-BOUND_WINDOW_ROWS:]:
+            for start in range(0, len(row), self.lanes):
+                group_trees += int(row[start : start + self.lanes].max()) + 1
+        return (BOUND_TREE_CYCLES * group_trees + BOUND_COLUMN_CYCLES * (result.width >> 2)
+                + len(result.detections) + BOUND_PIPELINE)
+
+    def arm(self):
+        """Bounds of the levels that the last operation closed, from the end of that operation."""
+        for bound in self.bounds:
+            self.op(OP_SET, (8 << 24) | min(bound, 0xFFFFFF))
+        self.bounds = []
 
     def number(self):
         # levels in flight together never share a number, so detections match their level
@@ -166,6 +210,7 @@ class Stimulus:
     def word(self, word):
         self.op(OP_WORD, word)
         self.feed(word)
+        self.arm()
 
     def words(self, words):
         for word in words:
@@ -182,6 +227,7 @@ class Stimulus:
         for _ in range(count):
             self.pixel_state = xorshift(self.pixel_state)
             self.feed(self.pixel_state & 0xFFFFFF)
+        self.arm()
 
     def level(self, number, width, height, pixels=None, seed=None):
         """A level of pseudo-random pixels made by the bench, optionally cut after pixels words."""
@@ -200,6 +246,7 @@ class Stimulus:
         self.op(OP_CALL, 0)
         for word in words:
             self.feed(word)
+        self.arm()
 
     def configure(self, classifier, key=None):
         self.routine(key or id(classifier), hm.config_words(classifier))
@@ -220,6 +267,7 @@ class Stimulus:
         self.op(OP_FRAME_SEND, len(words))
         for word in words:
             self.feed(word)
+        self.arm()
 
     # timing and handshakes
 
@@ -297,6 +345,7 @@ class Stimulus:
         before = len(self.model.records)
         self.model.pixel_reset()
         self.collect(before)
+        self.arm()
         self.snapshot_model = None
         self.words_since_snapshot = []
 

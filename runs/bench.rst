@@ -1,0 +1,59 @@
+Bench
+=====
+
+Hang bound
+----------
+
+An intermediate RTL once hung on a large pyramid level while the bench passed. The bench's watchdog only fails a run that makes no progress at all for 1 ms (3 ms in the workload), and any word sent or record taken counts as progress, so a level that closes late but within that time is not seen.
+
+Every level's closing record now has a bound of clk_core cycles with det_ready high, counted from the end of the operation that sent the level's last word or from the previous closing record. The case generator writes it into the stimulus from the reference model's result for the level: 20 cycles for every tree that a group of the level's last six window rows evaluates, three cycles a column, one a detection and 2000 for the pipelines. The Testbench document, section Checks, gives the rule, and the generator gives the derivation. Over the ten runs the bounds lie between 2,000 and 16,349 cycles, 5,863 for the 480x288 level of the workload.
+
+``make hang-check`` applies ``tests/mutants/level_stall.patch`` to a copy of the RTL. The copy closes every level 480 pixels wide 65,536 cycles (0.57 ms) after it is due, which stalls only the first level of the workload.
+
+::
+
+   bench: test=workload failed in 5.2 s
+       case 2, 146150 words sent, 3 records taken, at 1969.600 us
+       BENCH FAIL no closing record within 5863 clk_core cycles with det_ready high after its level ended; next expected is entry 3, end of level 0 with 3 detections (busy 0)
+   MUTANT CAUGHT level_stall
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench before the hang bound
+     - Bench with the hang bound
+   * - copy with level_stall.patch, workload run
+     - BENCH PASS, tree_cycles 4.74
+     - BENCH FAIL on the hang bound at 1969.6 us
+   * - frozen RTL, ten runs
+     - all pass
+     - all pass
+
+The largest share of a bound that a closing record used on the frozen RTL, as printed by each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Share
+   * - workload
+     - 13.5%
+   * - pyramid
+     - 15.3%
+   * - pixel_rate
+     - 19.5%
+   * - config
+     - 15.2%
+   * - backpressure
+     - 13.0%
+   * - resets
+     - 11.2%
+   * - reset_sweep, both seeds
+     - 8.0%
+   * - malformed
+     - 9.2%
+   * - conflicts
+     - 15.7%
+
+The bound adds one stimulus operation for each closing record and no simulated time. The "before" column ran the bench of the previous commit from an exported copy of tb/ and tests/ on the same patched RTL. The other ``pixel_rate`` levels 480 pixels wide also stall under the patch, where the run then fails first on the pixel-rate check, so the target runs the workload alone.
