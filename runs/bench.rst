@@ -57,3 +57,34 @@ The largest share of a bound that a closing record used on the frozen RTL, as pr
      - 15.7%
 
 The bound adds one stimulus operation for each closing record and no simulated time. The "before" column ran the bench of the previous commit from an exported copy of tb/ and tests/ on the same patched RTL. The other ``pixel_rate`` levels 480 pixels wide also stall under the patch, where the run then fails first on the pixel-rate check, so the target runs the workload alone.
+
+Run time
+--------
+
+The ten runs simulate 14.8 ms together (14,806.6 us by the runs' own last lines), unchanged by the hang bound. Their run time was measured on this machine, which has 15 cores and was shared with other work throughout, so every figure below carries the load average at the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Runs at a time
+     - Load average
+     - Bench time
+   * - ``tests/bench.sh``, Verilator at -O1
+     - 1
+     - 4.2 at the start, 8.9 at the end
+     - 27.5 s of processor time for the ten runs (7.0 s for the workload), 43 s in all with the 15 s build
+   * - ``signoff run ... --only lock,design,bench -j 2``
+     - 2
+     - 9.4 to 11.6
+     - 36.7 s for all runs, 37 s for the bench check
+   * - landing checks, ``--only lock,design,bench,mutants,coverage -j 2``
+     - 2
+     - 12 to 16, with two proofs running
+     - 34.5 s for all runs, 123 s for the bench check
+   * - draws 2 and 3 side by side, ``-j 2`` each
+     - 2 and 2
+     - 9 to 16
+     - 48.7 s and 45.7 s for all runs
+
+The single-run figure gives about 0.54 ms of simulated time per processor second. Sign-off's sum of run times stays under the 40 s that ``design.json`` gives the bench while no more than one sign-off run uses the machine besides other work, and exceeds it (46 s to 49 s) when two draws run at once. A quiet machine was not available, so no figure without load was measured.

@@ -219,3 +219,24 @@ Seed 3:
 * 99 (control), ``u_det_queue.store_empty`` stuck at 0. The drawn change removes the direct load of the output register from the input (``take_push``), so every record passes through the store and reaches det_valid one cycle later, with order and content unchanged. The interface sets no latency for the detection stream. A copy with only that term removed passes all ten runs, and a copy with ``store_empty`` held at 0 in all its uses fails ``config`` at its first record, so the draw is the former. Still a survivor.
 
 The default draw was not run on this bench. Its run in the landing checks, after the hang bound was added, is recorded below.
+
+Landing checks after the hang bound
+-----------------------------------
+
+``signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage -j 2`` and ``make xsim``, on the bench with the hang bound, the ``pixel_rate`` change and the frozen RTL. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 10 runs pass, 34.5 s for all runs at a load average of 12 to 16
+   * - mutants, default draw
+     - 27 of 30 caught (90%, 28 set aside by the tool and redrawn, 13 proved equivalent), 20 of 20 in control logic, 887 s
+   * - coverage
+     - 99.80% of lines, 99.76% of branches
+   * - xsim
+     - XSIM PASS
+
+The survivors of the default draw are 5 (``flush_row[5]``, equivalence undecided above), 11 (``add_step``, proved equivalent above, which the tool does not read) and 25 (waiting flag, unreachable at the ports as far as tried). 95 (``take_extra_end``) is caught by ``pixel_rate``. Against the draw before this work, the control draw rises from 19 to 20 of 20, and the overall draw stays at 27 of 30. The bench times are in the run record of the bench.
