@@ -233,7 +233,7 @@ Landing checks after the hang bound
    * - bench
      - 10 runs pass, 34.5 s for all runs at a load average of 12 to 16
    * - mutants, default draw
-     - 27 of 30 caught (90%, 28 set aside by the tool and redrawn, 13 proved equivalent), 20 of 20 in control logic, 887 s
+     - 27 of 30 caught (90%), with mutant 28 set aside by the tool and redrawn and mutant 13 proved equivalent by it, and 20 of 20 in control logic, in 887 s
    * - coverage
      - 99.80% of lines, 99.76% of branches
    * - xsim
