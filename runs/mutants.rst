@@ -161,12 +161,12 @@ For ``add_step`` the lemma states that, in fb_tree 1, add_pass is 0 without a st
    SBY  5:47:21 [proof] DONE (PASS, rc=0)
    EQUIVALENCE PROVED add_step (PASS after 263 s, smtbmc z3)
 
-For ``flush_row`` the changed bit reaches only bits 14:8 of the info field of column items in the filter bank's output queue. Those bits leave as fb_row, which the feature store never reads, and as fb_data in the idle state, where fb_valid is low. The proof compares the two designs at the feature store's ports. It holds the info fields and fb_data to a relation (equal except bits 14:8 of a column item, and fb_data equal while fb_valid is high) and compares every other named signal. It needs a lemma of the frozen RTL: the output queue sends a token only while the item at its head is a token. With the lemma assumed, k-induction proved the miter in about 13 minutes (a run of the relation alone, outside ``make equivalence``). abc pdr did not prove the lemma within 1500 s, and the proof of the outputs alone, without a lemma, was still open after 3000 s. The change therefore stays argued but not proved, as recorded for the earlier draws.
+For ``flush_row`` the changed bit reaches only bits 14:8 of the info field of column items in the filter bank's output queue. Those bits leave as fb_row, which the feature store never reads, and as fb_data in the idle state, where fb_valid is low. The proof compares the two designs at the feature store's ports. It holds the info fields and fb_data to a relation (equal except bits 14:8 of a column item, and fb_data equal while fb_valid is high) and compares every other named signal. It needs a lemma of the frozen RTL: the output queue sends a token only while the item at its head is a token. With the lemma assumed, k-induction proved the miter in about 13 minutes (a run of the relation alone, outside ``make equivalence``). abc pdr did not prove the lemma within 1500 s at the filter bank's ports (a smaller scope than the miter's, run as ``flush_row_lemma``), and the proof of the outputs alone, without a lemma, was still open after 3000 s. The change therefore stays argued but not proved, as recorded for the earlier draws.
 
 ::
 
    EQUIVALENCE UNDECIDED flush_row (TIMEOUT after 3000 s, abc scorr; pdr)
-   equivalence: lemma of flush_row on the frozen RTL UNDECIDED (TIMEOUT after 1500 s, abc scorr; pdr)
+   equivalence: lemma of flush_row_lemma on the frozen RTL UNDECIDED (TIMEOUT after 1500 s, abc scorr; pdr)
 
 The lemma rests on the count of the output queue, which never exceeds two because a job that opens a group or sends a token waits for room. A lemma that states that count directly was not tried.
 
