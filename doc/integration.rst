@@ -37,21 +37,24 @@ Hand-off views
 
 ``make views`` writes the views into build/flow/views. It depends on the whole physical flow and rebuilds every stage whose inputs have changed.
 
-=============  =========================================  ======================================================================
-View           Files                                      Content
-=============  =========================================  ======================================================================
-layout         harmonium.gds                              standard cells and SRAMs from the kit's GDS, fill cells, no metal fill
-abstract       harmonium.lef                              pins, supply stripes, obstruction on Metal1 to TopMetal1
-timing model   harmonium_slow.lib, harmonium_typ.lib,     functional mode, one corner each
-               harmonium_fast.lib
-netlist        harmonium.v, harmonium_pg.v                without and with supply connections
-parasitics     harmonium.spef                             nominal extraction
-constraints    harmonium_func.sdc, harmonium_shift.sdc    both modes as resolved on the layout
-=============  =========================================  ======================================================================
+=============  ===========================================  ======================================================================
+View           Files                                        Content
+=============  ===========================================  ======================================================================
+layout         harmonium.gds                                standard cells and SRAMs from the kit's GDS, fill cells, no metal fill
+abstract       harmonium.lef                                pins, supply stripes, obstruction on Metal1 to TopMetal1
+timing model   harmonium_func_slow.lib,                     functional mode at each corner, shift mode at the slow corner
+               harmonium_func_typ.lib,
+               harmonium_func_fast.lib,
+               harmonium_shift_slow.lib
+netlist        harmonium.v, harmonium_pg.v                  without and with supply connections
+parasitics     harmonium_slow.spef, harmonium_typ.spef,     one extraction per corner
+               harmonium_fast.spef
+constraints    harmonium_func.sdc, harmonium_shift.sdc      both modes as resolved on the layout
+=============  ===========================================  ======================================================================
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each timing model is written in a session that loads its own corner alone, because with several corners loaded the fast model would take clock-to-output from the slow one and hide hold at the SoC. The models carry no OCV derate and no drive on the inputs, so the SoC applies its own. Clock insertion delay is in the models as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on clk_core and clk_pix.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each timing model is written in a session that loads its own corner alone, because with several corners loaded the fast model would take clock-to-output from the slow one and hide hold at the SoC. The models carry no OCV derate and no drive on the inputs, so the SoC applies its own. Clock insertion delay is in the models as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on clk_core and clk_pix. The slow and fast extractions carry 12% more and 12% less capacitance than the typical one, with the same resistance.
 
-Scan shift has no timing model. Timing it at chip level needs the netlist, the parasitics and harmonium_shift.sdc. The slow and fast extractions, with 12% more and 12% less capacitance than harmonium.spef, are written by the final stage as build/flow/final_slow.spef and build/flow/final_fast.spef and are not copied with the views.
+Each model was compared with flat timing of the routed database at its corner (``make compare-views``, run record Timing models against flat timing). Timed as the models are written, without drivers and derates, the two agree within 0.011 ns. Three differences remain for the SoC to cover. The sg13g2_buf_4 that the block's constraints put on every input adds 0.14 to 0.17 ns at the clock pins at the slow corner, which the SoC times with its own cells. The models carry no derate, so the SoC's derate does not reach their setup and hold values. Each output has one clock-to-output arc, from its latest path, so an SoC hold check against it misses an earlier change of up to 0.37 ns at the slow corner and 0.18 ns at the fast corner.
 
 Pins
 ----
