@@ -29,8 +29,8 @@ for file in "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_
 done
 mkdir -p "$out"
 
-# Verilator does not take the kit's latch primitive, so the clock gate cell is modelled here
-# with the same function: the enable passes while the clock is low.
+# clock gate cell as sign-off's bench check models it, so that runs here match its runs: the enable
+# passes while the clock is low
 cat > "$out/slgcp.sv" <<'EOF'
 module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);
   logic open;
