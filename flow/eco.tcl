@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock balance on the extracted tree
-# The tree was balanced on estimates. A clock round reads every register's
+# The tree was balanced on estimates. Each of two clock rounds reads every register's
 # extracted arrival at the slow corner, without derates, and balances both
 # trees to one target, since one tester clock drives both ports in shift mode.
 # Pads that serve only registers at or after the target are taken out, and
@@ -64,6 +64,11 @@ if {$mode eq "clock"} {
     set log_prefix eco
     set pad_prefix clock_trim_pad
     set pad_overshoot $clock_trim_overshoot
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_trim_pad_([0-9]+)$} [$inst getName] -> serial]} {
+            set pad_serial [expr {max($pad_serial, $serial)}]
+        }
+    }
     unset_timing_derate
     foreach clock {clk_core clk_pix} {
         report_spread extracted $clock
