@@ -18,7 +18,7 @@ read_corner_spefs $build/$source_stage
 # mode, where one tester clock times the paths between the two trees.
 set mode $::env(ECO_MODE)
 set clock_tree_built 1
-read_constraints [dict get [list clock $sdc_func func $sdc_func shift $sdc_shift] $mode]
+read_constraints [dict get [list clock $sdc_func skew $sdc_func func $sdc_func shift $sdc_shift] $mode]
 report_corner_slack "eco: $source_stage" $mode
 set block [ord::get_db_block]
 
@@ -53,17 +53,21 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock balance on the extracted tree
-# The tree was balanced on estimates. Each of two clock rounds reads every register's
+# The tree was balanced on estimates. A clock round reads every register's
 # extracted arrival at the slow corner, without derates, and balances both
 # trees to one target, since one tester clock drives both ports in shift mode.
 # Pads that serve only registers at or after the target are taken out, and
 # earlier branches are padded up to it. The target is the 99th percentile,
 # raised where a later register can't be brought within the tolerance of it.
-if {$mode eq "clock"} {
+# A skew round that follows only pads the registers that lie more than
+# clock_skew_goal before the latest one, with no overshoot, so that the bulk
+# of the tree stays where the clock round put it.
+set clock_skew_goal 0.25
+if {$mode in {clock skew}} {
     source flow/clock_tree.tcl
     set log_prefix eco
     set pad_prefix clock_trim_pad
-    set pad_overshoot $clock_trim_overshoot
+    set pad_overshoot [expr {$mode eq "clock" ? $clock_trim_overshoot : 0.0}]
     foreach inst [$block getInsts] {
         if {[regexp {^clock_trim_pad_([0-9]+)$} [$inst getName] -> serial]} {
             set pad_serial [expr {max($pad_serial, $serial)}]
@@ -85,7 +89,7 @@ if {$mode eq "clock"} {
     }
     set arrivals [lsort -real $arrivals]
     set target [lindex $arrivals [expr {int(0.99 * [llength $arrivals])}]]
-    for {set round 1} {$round <= 5} {incr round} {
+    for {set round 1} {$mode eq "clock" && $round <= 5} {incr round} {
         set late -1e9
         foreach clock {clk_core clk_pix} {
             set late [expr {max($late, [plan_clock $clock $target])}]
@@ -96,9 +100,13 @@ if {$mode eq "clock"} {
         }
         set target [expr {$late - $clock_trim_tolerance}]
     }
+    if {$mode eq "skew"} {
+        set target [expr {[lindex $arrivals end] - $clock_skew_goal + $pad_delay}]
+        puts [format "eco: latest register %.3f ns, registers before %.3f ns padded" [lindex $arrivals end] [expr {$target - $pad_delay}]]
+    }
 
     foreach clock {clk_core clk_pix} {
-        plan_clock $clock $target
+        plan_clock $clock $target [expr {$mode eq "clock"}]
         plan_pads $clock $target
         set added [apply_pads]
         foreach name $trims {
@@ -168,7 +176,7 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
         -max_passes $eco_setup_passes -skip_buffer_removal
 }
-if {$mode ne "clock"} {
+if {$mode ni {clock skew}} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
