@@ -224,29 +224,22 @@ proc remove_pad {name} {
     odb::dbNet_destroy $drain
 }
 
-# Reads one tree and, with trim set, plans its removals for a target. SRAM
-# clock pins are held just ahead of the target, so that they take no pad and
-# keep every pad above them. Returns the latest register once the planned
-# removals are taken off.
-proc plan_clock {clock target {trim 1}} {
+# Reads one tree and plans its removals for a target. SRAM clock pins are held
+# just ahead of it, so that they take no pad and keep every pad above them.
+# Returns the latest register once the planned removals are taken off.
+proc plan_clock {clock target} {
     global sinks latency offset trims lowest
     read_tree $clock
-    set late -1e9
     foreach node [array names sinks] {
         foreach pin $sinks($node) {
             if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq $::sram_master} {
                 set latency($pin) [expr {$target - 0.001}]
-            } else {
-                set late [expr {max($late, $latency($pin))}]
             }
         }
     }
     array unset lowest
     array unset offset
     set trims {}
-    if {!$trim} {
-        return $late
-    }
     plan_trims $clock 0.0 $target
     set late -1e9
     foreach pin [array names offset] {

@@ -106,7 +106,19 @@ if {$mode in {clock skew}} {
     }
 
     foreach clock {clk_core clk_pix} {
-        plan_clock $clock $target [expr {$mode eq "clock"}]
+        if {$mode eq "clock"} {
+            plan_clock $clock $target
+        } else {
+            read_tree $clock
+            set trims {}
+            foreach node [array names sinks] {
+                foreach pin $sinks($node) {
+                    if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq $sram_master} {
+                        set latency($pin) [expr {$target - 0.001}]
+                    }
+                }
+            }
+        }
         plan_pads $clock $target
         set added [apply_pads]
         foreach name $trims {
