@@ -328,7 +328,7 @@ check-final-cells: $(FLOW)/final.v $(FLOW)/final.gds
 # the target fails if any of them fails.
 signoff: $(FLOW)/final.gds views
 	@status=0; \
-	signoff run signoff/harmonium.toml -j $(THREADS) --release --record || status=1; \
+	signoff run signoff/harmonium.toml -j $(THREADS) --record || status=1; \
 	for check in check-final-cells check-outline check-hold-buffers check-skew check-clock-slew scan-shift; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
