@@ -85,7 +85,7 @@ clk_scan  both      40 ns (25 MHz)         0.40 ns            0.05 ns           
 
 clk_core and clk_pix are unrelated, and the block synchronizes its only crossing, the pixel FIFO, itself. Each clock pin was timed as driven by an sg13g2_buf_4.
 
-The insertion delays below are those of the third full pass. To balance the block at the SoC's clock root, the mean register arrival is the reference, because the port budgets are counted from it. The model's earliest arrival on clk_core lies below the earliest register because the SRAM clock pins are clocked about 0.4 ns ahead of the registers around them (Harmonium-PDET specification, section Floorplan).
+The insertion delays below are those of the fourth full pass, the closing build. To balance the block at the SoC's clock root, the mean register arrival is the reference, because the port budgets are counted from it. The model's earliest arrival on clk_core lies below the earliest register because the SRAM clock pins are clocked about 0.4 ns ahead of the registers around them (Harmonium-PDET specification, section Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -100,78 +100,78 @@ The insertion delays below are those of the third full pass. To balance the bloc
      - Run
    * - clk_core
      - slow
-     - 2.540
-     - 3.046
-     - 3.509
-     - 2.930 to 3.509
-     - 0.124
-     - third full pass
+     - 2.314
+     - 3.309
+     - 3.259
+     - 3.227 to 3.470
+     - 0.113
+     - fourth full pass
    * - clk_core
      - typical
-     - 1.621
-     - 1.969
-     - 2.316
+     - 1.503
      - not measured
-     - 0.114
-     - third full pass
-   * - clk_core
-     - fast
-     - 1.113
-     - 1.363
-     - 1.624
-     - 1.304 to 1.625
+     - 2.205
+     - not measured
      - 0.104
-     - third full pass
+     - fourth full pass
+   * - clk_core
+     - fast
+     - 1.059
+     - 1.479
+     - 1.619
+     - 1.423 to 1.681
+     - 0.095
+     - fourth full pass
    * - clk_pix
      - slow
-     - 2.815
-     - 2.926
-     - 3.138
-     - 2.867 to 3.138
-     - 0.101
-     - third full pass
+     - 2.993
+     - 3.281
+     - 3.213
+     - 3.250 to 3.400
+     - 0.097
+     - fourth full pass
    * - clk_pix
      - typical
-     - 1.784
-     - 1.867
-     - 2.003
+     - 1.921
      - not measured
-     - 0.091
-     - third full pass
+     - 2.078
+     - not measured
+     - 0.087
+     - fourth full pass
    * - clk_pix
      - fast
-     - 1.221
-     - 1.276
-     - 1.377
-     - 1.253 to 1.377
-     - 0.081
-     - third full pass
+     - 1.325
+     - 1.434
+     - 1.445
+     - 1.410 to 1.496
+     - 0.078
+     - fourth full pass
    * - clk_scan, both pins
      - slow
      - no model
-     - 3.042
+     - 3.309
      - no model
-     - 2.867 to 3.509
+     - 3.227 to 3.470
      - as above
-     - third full pass
+     - fourth full pass
    * - clk_scan, both pins
      - typical
      - no model
-     - 1.965
+     - not measured
      - no model
      - not measured
      - as above
-     - third full pass
+     - fourth full pass
    * - clk_scan, both pins
      - fast
      - no model
-     - 1.360
+     - 1.478
      - no model
-     - 1.253 to 1.625
+     - 1.410 to 1.681
      - as above
-     - third full pass
+     - fourth full pass
 
-The model columns and the pin load are read from the timing models, for a rising edge without derate. The register mean is sign-off's mean arrival, midway between the early and late arrival with 5% OCV, over every register of the clock with SRAMs and clock gates aside. The register range is the latest rising arrival without derate at the earliest and the latest register, from ``make check-skew``, which runs at the slow and fast corners only and leaves the SRAM clock pins out.
+The model columns and the pin load are read from the timing models, for a rising edge without derate and without the input driver. The register columns come from ``make check-skew``, which times the final layout with the constraints' sg13g2_buf_4 on the clock pins and without derate, at the slow and fast corners only, and leaves the SRAM clock pins out. The driver accounts for most of the 0.05 to 0.23 ns between the two (run record Timing models against flat timing).
 
 In scan shift the tester drives one 25 MHz clock onto both clk_core and clk_pix. The shift-mode timing of the block assumes that both pins see the edge at the same time, and every path between the two trees is timed that way, so the SoC must bring the tester clock to both pins with matched delay. The pixel tree is padded at its root to meet the core tree for this reason.
 
