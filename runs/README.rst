@@ -96,7 +96,25 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 1.98
+   * - full_pass_closing, placed (LANES = 6)
+     - 03f5c3a, scripts of 3502d39
+     - detailed placement, ideal clocks, before and after setup repair
+     - -0.725, then +0.158
+     - -6.46, then 0
+     - -0.530
+     - -
+     - -
+     - 1.69
+   * - full_pass_closing (LANES = 6)
+     - 03f5c3a, scripts of 88409e3
+     - make signoff: routed, five ECO rounds, GDS, views, complete sign-off and own checks
+     - +0.289
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.01
 
 The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last complete sign-off run, written by ``signoff run --record``.
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last complete sign-off run, written by ``signoff run --record``.
