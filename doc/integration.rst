@@ -3,9 +3,9 @@ Harmonium-PDET integration notes
 
 Harmonium-PDET is delivered to the SoC as one flat hard macro, ``harmonium``, of 3073.14 x 2048.76 um on IHP SG13G2. It contains the standard cells of the automotive restricted cell list and ten 512x64 single-port SRAMs, and it uses Metal1 to TopMetal1 only. Signal pins lie on Metal3 on the west and east edges and on Metal4 on the south edge. The supply pins are TopMetal1 stripes, and TopMetal2 above the block belongs to the SoC. The ports and their behaviour are defined in the Harmonium-PDET interface, and the design in the Harmonium-PDET specification.
 
-No released run exists yet. Every figure in these notes that depends on the layout comes from the third full pass with its shift-mode ECO round (RTL 03f5c3a, stage scripts of commit 1d18d10), and it stands in a table whose Run column names that pass, so that the released run can replace it row by row. A figure marked as an estimate rests on a typical-only model or on an abstract.
+Every figure in these notes that depends on the layout comes from the fourth full pass, the closing build (RTL 03f5c3a, stage scripts of commit 88409e3, run record Fourth full pass, the closing build), and stands in a table whose Run column names it. A figure marked as an estimate rests on a typical-only model or on an abstract.
 
-That pass is not signed off. Its sign-off run passed 26 checks and left one item open. The run's last line read SIGNOFF FAIL only because two pending rows no longer covered a failure, and those rows have been removed. Two of the project's own checks fail.
+That build is signed off. Its sign-off run passed 28 checks with nothing pending, and every own check of the project passed. The release run of the sign-off command, with its release bars, has not been made on it yet.
 
 .. list-table::
    :header-rows: 1
@@ -14,23 +14,20 @@ That pass is not signed off. Its sign-off run passed 26 checks and left one item
      - Value
      - Run
    * - setup, slow corner, both modes, 5% OCV
-     - +0.178 ns worst slack
-     - third full pass
+     - +0.289 ns worst slack
+     - fourth full pass
    * - hold, slow and fast corners, both modes
-     - +0.053 ns worst slack (fast)
-     - third full pass
-   * - clock pin slew, typical corner (sign-off, open)
-     - 299 ps on 10 clk_pix pins, 150 ps allowed
-     - third full pass
-   * - register skew (make check-skew, fails)
-     - 0.579 ns on clk_core at slow, 0.300 ns allowed
-     - third full pass
-   * - clock pin slew (make check-clock-slew, fails)
-     - 0.309 ns on 10 clk_pix pins at typical, 0.150 ns allowed
-     - third full pass
+     - +0.059 ns worst slack
+     - fourth full pass
+   * - clock pin slew, typical corner
+     - 53 ps worst, 150 ps allowed
+     - fourth full pass
+   * - register skew (make check-skew)
+     - 0.244 ns on clk_core at slow, 0.258 ns at fast, 0.271 ns on clk_scan at fast, 0.300 ns allowed
+     - fourth full pass
    * - standard cells, fill aside
-     - 88,729 cells, 1,981,711 um2, utilization 56.3%
-     - third full pass
+     - 92,106 cells, 2,012,696 um2, utilization 56.8%
+     - fourth full pass
 
 Hand-off views
 --------------
@@ -59,9 +56,9 @@ Each model was compared with flat timing of the routed database at its corner (`
 Pins
 ----
 
-The pixel stream enters on the west edge at the height of the channel unit, the detection stream leaves on the east edge beside the detection queue, and the clock, reset and scan pins lie on the south edge in the channel between banks 3 and 4 (Harmonium-PDET specification, section Floorplan). Pins stand at least 4.2 um apart. pix_data[26] and pix_data[27] are ignored in every word of the pixel stream, have no load inside the block and lie apart from the other pixel pins. Every output is driven by an sg13g2_buf_4 output buffer. Every input with a load has an antenna diode beside its first gate (46 in the third full pass), because the SoC's wires reach that gate through the pin and the abstract carries no antenna figures.
+The pixel stream enters on the west edge at the height of the channel unit, the detection stream leaves on the east edge beside the detection queue, and the clock, reset and scan pins lie on the south edge in the channel between banks 3 and 4 (Harmonium-PDET specification, section Floorplan). Pins stand at least 4.2 um apart. pix_data[26] and pix_data[27] are ignored in every word of the pixel stream, have no load inside the block and lie apart from the other pixel pins. Every output is driven by an sg13g2_buf_4 output buffer. Every input with a load has an antenna diode beside its first gate (46 in the fourth full pass), because the SoC's wires reach that gate through the pin and the abstract carries no antenna figures.
 
-The tables below are generated from the abstract of the third full pass by ``make pin-table`` (scripts/pin_table.py), which reads build/flow/views/harmonium.lef and does not start the flow.
+The tables below are generated from the abstract of the fourth full pass by ``make pin-table`` (scripts/pin_table.py), which reads build/flow/views/harmonium.lef and does not start the flow.
 
 .. include:: pins.rst
 
@@ -207,11 +204,11 @@ scan_en, test_mode                          shift   held at 1
      - Value
      - Run
    * - port registers from their clock's mean, slow corner (sign-off allows 0.5 ns)
-     - 0.075 ns on clk_core (94 registers), 0.184 ns on clk_pix (491 registers)
-     - third full pass
+     - 0.079 ns on clk_core (94 registers), 0.125 ns on clk_pix (491 registers)
+     - fourth full pass
    * - port registers from the clk_scan mean, slow corner (sign-off allows 1.2 ns)
-     - 0.434 ns
-     - third full pass
+     - 0.163 ns
+     - fourth full pass
 
 Resets
 ------
@@ -258,26 +255,26 @@ Sign-off's power check weighs the activity of the testbench's workload run at th
      - Value
      - Run
    * - total power, typical corner, workload
-     - 129.28 mW (estimate)
-     - third full pass
+     - 139.21 mW (estimate)
+     - fourth full pass
    * - of which the clock network
-     - 58.62 mW (estimate)
-     - third full pass
+     - 68.47 mW (estimate)
+     - fourth full pass
    * - of which the SRAMs
      - 5.85 mW (estimate)
-     - third full pass
+     - fourth full pass
    * - of which leakage
      - 0.035 mW (estimate)
-     - third full pass
+     - fourth full pass
    * - mean supply current at 1.20 V
-     - 107.7 mA (estimate)
-     - third full pass
+     - 116.0 mA (estimate)
+     - fourth full pass
    * - static IR drop, VSS
-     - 0.106%, 1.27 mV (estimate)
-     - third full pass
+     - 0.068%, 0.816 mV (estimate)
+     - fourth full pass
    * - static IR drop, VDD
-     - 0.054%, 0.642 mV (estimate)
-     - third full pass
+     - 0.077%, 0.924 mV (estimate)
+     - fourth full pass
 
 The specification allows 2.5% of static drop per rail, and in a hierarchy that limit is shared between the levels because their drops add. The drop in the SoC's TopMetal2 grid and TopVia2 up to the block's stripes must therefore stay within 2.5% less the block's own figure on each rail. The block's figure leaves out the drop along its TopMetal1 stripes between the SoC's crossings, so only a chip-level analysis that includes the block's grid covers the whole path. Dynamic drop was not analysed, and the block has fill cells but no decoupling cells.
 
@@ -296,7 +293,7 @@ The block uses only the automotive subset of the SG13G2 standard-cell library. s
      - Run
    * - check-final-cells
      - passes, 34 masters in the netlist and 37 cell definitions in the GDS, none banned
-     - third full pass
+     - fourth full pass
 
 Scan
 ----
@@ -313,39 +310,39 @@ Every register is a scan flop, in eight chains from scan_in[n] to scan_out[n]. T
    * - 0
      - 1,888
      - 0
-     - third full pass
+     - fourth full pass
    * - 1
      - 1,888
      - 0
-     - third full pass
+     - fourth full pass
    * - 2
      - 1,889
      - 0
-     - third full pass
+     - fourth full pass
    * - 3
      - 1,888
      - 0
-     - third full pass
+     - fourth full pass
    * - 4
      - 1,888
      - 0
-     - third full pass
+     - fourth full pass
    * - 5
      - 1,889
      - 0
-     - third full pass
+     - fourth full pass
    * - 6
      - 1,888
      - 0
-     - third full pass
+     - fourth full pass
    * - 7
      - 1,889
      - 1
-     - third full pass
+     - fourth full pass
 
 The chain lengths are the ``chain:`` lines of the global placement log (build/flow/logs/03_global_place.log), also written to build/flow/reports/scan_chains.txt.
 
-In shift, scan_en and test_mode are high and the tester clock runs at 25 MHz on both clock pins. scan_en makes every scan flop take its scan input and forces every clock gate open. test_mode routes the reset pins past the synchronizers to every flop, so both resets must be held high while the chains shift. ``make scan-shift`` shifts a pattern through every chain of the final netlist and passed in the third full pass.
+In shift, scan_en and test_mode are high and the tester clock runs at 25 MHz on both clock pins. scan_en makes every scan flop take its scan input and forces every clock gate open. test_mode routes the reset pins past the synchronizers to every flop, so both resets must be held high while the chains shift. ``make scan-shift`` shifts a pattern through every chain of the final netlist and passed in the fourth full pass.
 
 In the stitched netlist each scan_out is driven by the last flop of its chain, so it toggles in functional operation and carries no meaning outside shift. Only the functional and shift modes are constrained. A capture cycle, with scan_en low and test_mode high, was not timed as a mode of its own, and equivalence was checked with scan_en and test_mode low only. No scan description for a pattern generator is part of the hand-off.
 
@@ -354,5 +351,5 @@ Checks at chip level
 
 The block's sign-off judges the block alone, and two checks remain for chip integration.
 
-* Metal density and fill. The layout holds standard-cell fill cells (sg13g2_fill_1 to sg13g2_fill_8) but no metal or active fill on any layer, and sign-off's DRC checked no density. The chip's fill must cover the block on every layer up to TopMetal1 and its density must be checked on the merged layout. Fill added after sign-off adds capacitance that the block's extraction does not contain, against +0.178 ns of setup slack at the slow corner in the third full pass.
-* DRC with the SRAM layouts merged. Sign-off ran DRC and LVS with the SRAMs as black boxes, so neither their insides nor the spacing of their shapes to the block's own was checked. The hand-off GDS contains the kit's SRAM layouts, whose NWell reaches the macro boundary on the long edges. The floorplan now places the two back-to-back pairs (line_ram over row_ram, and tree_ram0 over tree_ram1) 1.92 um apart, which is NW.b1's 1.8 um NWell spacing rounded up to four 0.48 um track pitches. In the third full pass the pairs still abut, and its views are to be replaced by a build with the gap. A chip-level DRC with the SRAM layouts merged has not been run on either layout. The same holds for LVS, which sign-off also ran with the SRAMs as black boxes.
+* Metal density and fill. The layout holds standard-cell fill cells (sg13g2_fill_1 to sg13g2_fill_8) but no metal or active fill on any layer, and sign-off's DRC checked no density. The chip's fill must cover the block on every layer up to TopMetal1 and its density must be checked on the merged layout. Fill added after sign-off adds capacitance that the block's extraction does not contain, against +0.289 ns of setup slack at the slow corner in the fourth full pass.
+* DRC with the SRAM layouts merged. Sign-off ran DRC and LVS with the SRAMs as black boxes, so neither their insides nor the spacing of their shapes to the block's own was checked. The hand-off GDS contains the kit's SRAM layouts, whose NWell reaches the macro boundary on the long edges. The floorplan places the two back-to-back pairs (line_ram over row_ram, and tree_ram0 over tree_ram1) 1.92 um apart, which is NW.b1's 1.8 um NWell spacing rounded up to four 0.48 um track pitches. The kit's DRC deck, run on clips of the merged layout round the two shared edges, gives no marker there (it gave 1,284 M2.b markers on each pair while they abutted). A chip-level DRC of the whole merged layout has not been run. The same holds for LVS, which sign-off also ran with the SRAMs as black boxes.
