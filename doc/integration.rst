@@ -5,7 +5,7 @@ Harmonium-PDET is delivered to the SoC as one flat hard macro, ``harmonium``, of
 
 Every figure in these notes that depends on the layout comes from the fourth full pass, the closing build (RTL 03f5c3a, stage scripts of commit 88409e3, run record Fourth full pass, the closing build), and stands in a table whose Run column names it. A figure marked as an estimate rests on a typical-only model or on an abstract.
 
-That build is signed off. Its sign-off run passed 28 checks with nothing pending, and every own check of the project passed. The release run of the sign-off command, with its release bars, has not been made on it yet.
+That build is signed off. Its sign-off run passed 28 checks with nothing pending, and every own check of the project passed. The sign-off command's release run, with its release bars, also passed on it (29 checks).
 
 .. list-table::
    :header-rows: 1

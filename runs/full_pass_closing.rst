@@ -130,7 +130,7 @@ Sign-off and own checks
 
     SIGNOFF PASS harmonium: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The lock check found no locked limits beside the clone and compared nothing. The run's figures are in runs/signoff.csv.
+The lock check found no locked limits beside the clone and compared nothing. The run's figures are in runs/signoff.csv. ``signoff run signoff/harmonium.toml -j 12 --release`` on the same build and clone then took 23 minutes and ended with ``SIGNOFF PASS harmonium: 29 passed``, its record check finding every figure equal to the recorded one.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,6 @@ What this build does not show
 
 - The first ``make signoff`` at commit 88409e3 ran the layout and the own checks but stopped at sign-off, which refuses ``--release`` together with ``--record``. The Makefile was corrected (commit 5e2bb4f), and the recipe's sign-off command, ``signoff run signoff/harmonium.toml -j 12 --record``, was then run by hand on the same build and clone. No stage was built by hand.
 - The build folder was not empty when make reached the ECO stage, for the reason given at the top. A single ``make signoff`` from an empty folder at the final commit has not been run.
-- ``signoff run --release`` was not run on this build, for lack of time after the recorded run.
 - Sign-off reads the SRAMs as black boxes, and no density check was run. The DRC deck on the clips above is the only check of the merged SRAM layouts.
 - The clock tree's pads are 36% more than in the third pass. A tree stage that keeps trunk nets short enough for the estimate to hold was not tried.
 - The sign-off bench took 43 s for its ten runs, over the 40 s that the tool names for gatesim and mutants.

@@ -38,7 +38,7 @@ Nothing is pending. The clock tree carries 8,952 balancing pads, 2,355 more than
 
 The release candidate is the closing build above: RTL 03f5c3a, stage scripts of commit 88409e3, sign-off with the Makefile of commit 5e2bb4f. Later commits change documents, records and tests only. `make views` writes the hand-off views into build/flow/views: the GDS with the kit's SRAM layouts inside it, the LEF abstract, Liberty models in func mode at the slow, typical and fast corners and in shift mode at the slow corner, the routed netlist and the one with supply connections, a SPEF for each corner, and the SDC of both modes. doc/integration.rst gives the SoC team the pins, clocks, port budgets, resets, scan, SRAM views and power, and runs/views_compare.rst compares the models with flat timing. `make cells` derives the restricted cell list and writes runs/cell_list.rst, and `make check-final-cells` checks the netlist and GDS against it.
 
-Not yet done for the release: `signoff run signoff/harmonium.toml --release` was not run on this build, because sign-off refuses the release bars together with `--record` and the recorded run took the time left. The build folder of the closing build was not empty when make reached the ECO stage. A single `make signoff` from an empty folder at the final commit, followed by the release run, is the next step. Metal density and fill, and DRC of the merged SRAM layouts beyond their shared edges, are left to chip integration.
+`signoff run signoff/harmonium.toml --release` on the same build, after the recorded run, gave SIGNOFF PASS with 29 checks passed, the record check among them (its figures equal runs/signoff.csv). Not yet done: the build folder of the closing build was not empty when make reached the ECO stage (runs/full_pass_closing.rst), so a single `make signoff` from an empty folder at the final commit is still to be run. Metal density and fill, and DRC of the merged SRAM layouts beyond their shared edges, are left to chip integration.
 
 ## Tools
 
