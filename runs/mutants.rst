@@ -148,8 +148,12 @@ Survivor 5 (``u_filter_bank.flush_row[5]`` stuck at 1) and survivor 11 (``add_st
      - undecided after 3000 s
    * - 5, ``flush_row[5]``
      - feature store ports and every named signal, info fields held to a relation
-     - lemma by abc pdr after scorr, miter by k-induction (smtbmc z3, depth 2)
+     - token lemma alone by abc pdr after scorr, miter by k-induction (smtbmc z3, depth 2)
      - miter proved with the lemma assumed, lemma undecided after 1500 s, so undecided
+   * - 5, ``flush_row[5]``
+     - as above
+     - eight lemmas of the output queue by k-induction (smtbmc z3, depth 4), miter by k-induction (smtbmc z3, depth 2)
+     - proved
 
 For ``add_step`` the lemma states that, in fb_tree 1, add_pass is 0 without a step only while filter 0's state and the column sums are still zero, which holds before the first job after a reset and never after it. abc pdr proved it in 3 s on the frozen RTL. With it assumed, every named signal of the two filter banks is equal in every cycle, which k-induction showed in 263 s.
 
@@ -161,22 +165,60 @@ For ``add_step`` the lemma states that, in fb_tree 1, add_pass is 0 without a st
    SBY  5:47:21 [proof] DONE (PASS, rc=0)
    EQUIVALENCE PROVED add_step (PASS after 263 s, smtbmc z3)
 
-For ``flush_row`` the changed bit reaches only bits 14:8 of the info field of column items in the filter bank's output queue. Those bits leave as fb_row, which the feature store never reads, and as fb_data in the idle state, where fb_valid is low. The proof compares the two designs at the feature store's ports. It holds the info fields and fb_data to a relation (equal except bits 14:8 of a column item, and fb_data equal while fb_valid is high) and compares every other named signal. It needs a lemma of the frozen RTL: the output queue sends a token only while the item at its head is a token. With the lemma assumed, k-induction proved the miter in about 13 minutes (a run of the relation alone, outside ``make equivalence``). abc pdr did not prove the lemma within 1500 s at the filter bank's ports (a smaller scope than the miter's, run as ``flush_row_lemma``), and the proof of the outputs alone, without a lemma, was still open after 3000 s. The change therefore stays argued but not proved, as recorded for the earlier draws.
+For ``flush_row`` the changed bit reaches only bits 14:8 of the info field of column items in the filter bank's output queue. Those bits leave as fb_row, which the feature store never reads, and as fb_data in the idle state, where fb_valid is low. The proof compares the two designs at the feature store's ports. It holds the info fields and fb_data to a relation (equal except bits 14:8 of a column item, and fb_data equal while fb_valid is high) and compares every other named signal. It needs a lemma of the frozen RTL: the output queue sends a token only while the item at its head is a token. With that lemma assumed, k-induction proved the miter in about 13 minutes in a run outside ``make equivalence``. On its own the lemma is not inductive, and abc pdr did not prove it within 1500 s at the filter bank's ports. The proof of the outputs alone, without a lemma, was still open after 3000 s.
 
 ::
 
    EQUIVALENCE UNDECIDED flush_row (TIMEOUT after 3000 s, abc scorr; pdr)
    equivalence: lemma of flush_row_lemma on the frozen RTL UNDECIDED (TIMEOUT after 1500 s, abc scorr; pdr)
 
-The lemma rests on the count of the output queue, which never exceeds two because a job that opens a group or sends a token waits for room. A lemma that states that count directly was not tried.
+The token lemma can only break if an item is pushed while the queue holds two, because the push then overwrites the head. The queue's count rises when the job that closes a group starts, but the room for the group is checked by the job that opens it, up to seven columns earlier, and the job that closes it pushes without a check. A bound on the count alone is therefore not inductive either. The lemmas count a group that has been opened and not yet pushed, and tie the filter bank to the place in the level that the token stream monitor tracks. For this the monitor brings its state out on ports (level open, width, next row and column). Its assumptions are unchanged.
 
-``--self-test`` refutes a level-start token with bit 7 inverted (a counterexample of 13 cycles, confirmed by abc bmc3 on the same model) and does not prove extra loads of filter 2's state after every job (k-induction undecided, as it must be at depth 2), and passes.
+.. list-table::
+   :header-rows: 1
+
+   * - Lemma
+     - Statement on the frozen filter bank
+   * - 1
+     - In the token state the item at the head of the output queue is a token.
+   * - 2
+     - The count plus one for an open group is at most 2. A group is open from the job that sends its first column up to the job that sends its last. In rows 1 and up that is the case when the monitor's next column is at least 2 and not 1 modulo 8, or at a row end when a flush is pending and the width is not 1 modulo 8. In the read-back the same rule applies to extra_col until extra_flushed is set.
+   * - 3
+     - tail equals head when the count is even and differs from it when the count is odd.
+   * - 4
+     - The count equals the closing bits in tag stages 1 to 10, plus landed, plus one while an item drains.
+   * - 5
+     - While a level is open, in_cols equals its width, which is at least 8, and the next column is below it.
+   * - 6
+     - A pending flush comes only at the start of a row of an open level, outside the read-back.
+   * - 7
+     - During the read-back the level being received has reached at most the start of row 1.
+   * - 8
+     - During the read-back extra_cols is at least 8, extra_col never passes it, extra_flushed is set only at extra_cols, and extra_ended only after extra_flushed.
+
+The eight lemmas are proved together on the frozen RTL by k-induction, which closes in one step. The base case runs four steps. Lemmas 2 to 8 were each left out once in turn, and the remaining set was then not inductive in one step (UNKNOWN from sby every time). All eight are assumed of the frozen design in the miter, which k-induction at depth 2 then proves. A cover run outside ``make equivalence``, under the same assumptions, reached a token being sent with two items queued at step 12, so the assumptions leave such states reachable.
+
+``TESTS_BUILD=build/equivalence-flush make equivalence`` on the RTL frozen at 03f5c3a passed in 24 min 55 s of wall time (6 min for the self-test, 14 min 24 s for the ``flush_row`` miter), with at most two solver processes at a time and a load average of 3 to 11 from other work. Survivor 5 is proved equivalent.
 
 ::
 
-   SBY  5:49:24 [proof] summary:   failed assertion proof.u_design._witness_.assert_auto_miter_cc_273_create_miter_equiv_985 at  step 13
-   EQUIVALENCE FAILED start_token (FAIL after 101 s, abc scorr; pdr)
-   EQUIVALENCE UNDECIDED add_step_late (UNKNOWN after 97 s, smtbmc z3)
+   SBY 11:31:40 [lemma_task] summary: successful proof by k-induction.
+   equivalence: 8 lemmas of flush_row on the frozen RTL PROVED (PASS after 2 s, smtbmc z3)
+   equivalence: flush_row: 832 signals compared, 17 held to relations
+   SBY 11:46:05 [proof] summary: successful proof by k-induction.
+   SBY 11:46:05 [proof] DONE (PASS, rc=0)
+   EQUIVALENCE PROVED flush_row (PASS after 864 s, smtbmc z3)
+   EQUIVALENCE PROVED add_step (PASS after 257 s, smtbmc z3)
+
+``--self-test`` refutes a level-start token with bit 7 inverted (a counterexample of 13 cycles, confirmed by abc bmc3 on the same model) and does not prove extra loads of filter 2's state after every job (k-induction undecided, as it must be at depth 2). It also runs the eight lemmas of ``flush_row`` with a bound of one item in lemma 2 and must see them refuted on the frozen RTL, where a level start followed by a cut level end in the next cycle queues two tokens by step 2. It passes.
+
+::
+
+   SBY 11:27:08 [proof] summary:   failed assertion proof.u_design._witness_.assert_auto_miter_cc_273_create_miter_equiv_985 at  step 13
+   EQUIVALENCE FAILED start_token (FAIL after 94 s, abc scorr; pdr)
+   EQUIVALENCE UNDECIDED add_step_late (UNKNOWN after 263 s, smtbmc z3)
+   SBY 11:31:37 [lemma_task] summary:   failed assertion lemma_proof._witness_.check_assert_lemma_proof_sv_212_509 at lemma_proof.sv:212.13-212.304 step 2
+   equivalence: 8 lemmas of queue_bound on the frozen RTL FAILED (FAIL after 2 s, smtbmc z3)
    EQUIVALENCE SELF-TEST PASS
 
 A first version of the miter compared the filter bank alone with free inputs on the channel unit side. It failed on token streams that the channel unit never sends (cells out of raster order, which overfill the output queue), and on registers of the stream monitor that started at random, which is why the token stream is now assumed and the monitor starts with no level open.

@@ -6,7 +6,11 @@ module cell_stream (
   input [1:0]  cu_kind,
   input [79:0] cu_data,
   input [6:0]  cu_row,
-  input [6:0]  cu_col
+  input [6:0]  cu_col,
+  output       stream_open,
+  output [6:0] stream_cols,
+  output [6:0] stream_row,
+  output [6:0] stream_col
 );
 
   localparam KIND_CELL = 2'd0;
@@ -34,6 +38,12 @@ module cell_stream (
 
   assign take = cu_valid & cu_ready;
   assign complete = row == rows;
+
+  // monitor state, for lemmas that tie the design to its place in the level
+  assign stream_open = open;
+  assign stream_cols = cols;
+  assign stream_row = row;
+  assign stream_col = col;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -37,15 +37,48 @@ CHANGES = {
         "relations": [f"G({item}.info_q)[18:15] == T({item}.info_q)[18:15] && G({item}.info_q)[7:0] == T({item}.info_q)[7:0]"
                       f" && (G({item}.kind_q) == 2'd0 || G({item}.info_q) == T({item}.info_q))"
                       for item in ITEMS] + ["!G(fb_valid) || G(fb_data) == T(fb_data)"],
-        # a token is sent only from the head of the queue, and only while the head is a token
+        # The output queue holds at most two groups or tokens. A group is counted from the job that
+        # closes it, but its room is taken by the job that opens it, so an open group counts as well.
+        # The lemmas after the first make it inductive in one step, and none of them can be left out.
+        # The base case runs four steps so that the self-test's false bound fails in it.
         "lemma": {
+            "engine": "smtbmc z3",
+            "depth": 4,
             "signals": {
-                "state": "u_filter_bank.u_output.state",
+                "count": "u_filter_bank.u_output.count",
                 "head": "u_filter_bank.u_output.head",
+                "tail": "u_filter_bank.u_output.tail",
+                "landed": "u_filter_bank.u_output.landed",
+                "state": "u_filter_bank.u_output.state",
                 "kind_0": "u_filter_bank.u_output.g_item[0].kind_q",
                 "kind_1": "u_filter_bank.u_output.g_item[1].kind_q",
+                **{f"tag_{stage}": f"u_filter_bank.tag[{stage}]" for stage in range(1, 11)},
+                "in_cols": "u_filter_bank.in_cols",
+                "flush_pending": "u_filter_bank.flush_pending",
+                "extra": "u_filter_bank.extra",
+                "extra_col": "u_filter_bank.extra_col",
+                "extra_cols": "u_filter_bank.extra_cols",
+                "extra_flushed": "u_filter_bank.extra_flushed",
+                "extra_ended": "u_filter_bank.extra_ended",
             },
-            "holds": "{state} != 2'd3 || ({head} ? {kind_1} : {kind_0}) != 2'd0",
+            "holds": [
+                # a token is sent only while the item at the head of the queue is a token
+                "{state} != 2'd3 || ({head} ? {kind_1} : {kind_0}) != 2'd0",
+                # queued items, open groups included, never exceed two
+                "({{1'b0, {count}}} + ({flush_pending} ? {in_cols}[2:0] != 3'd1"
+                " : !{extra} && {stream_open} && {stream_row} != 7'd0 && {stream_col} >= 7'd2 && {stream_col}[2:0] != 3'd1)"
+                " + ({extra} && !{extra_flushed} && {extra_col} >= 7'd2 && {extra_col}[2:0] != 3'd1)) <= 3'd2",
+                "{tail} == ({head} ^ {count}[0])",
+                # every queued item is in the tags, landed or draining
+                "{{2'd0, {count}}} == 4'd0 + ({state} != 2'd0) + {landed} + "
+                + " + ".join(f"{{tag_{stage}}}[10]" for stage in range(1, 11)),
+                # place in the level
+                "!{stream_open} || ({in_cols} == {stream_cols} && {stream_cols} >= 7'd8 && {stream_col} < {stream_cols})",
+                "!{flush_pending} || ({stream_open} && !{extra} && {stream_col} == 7'd0)",
+                "!{extra} || !{stream_open} || {stream_row} == 7'd0 || ({stream_row} == 7'd1 && {stream_col} == 7'd0)",
+                "!{extra} || ({extra_cols} >= 7'd8 && {extra_col} <= {extra_cols}"
+                " && (!{extra_flushed} || {extra_col} == {extra_cols}) && (!{extra_ended} || {extra_flushed}))",
+            ],
         },
     },
     "add_step": {
@@ -74,14 +107,18 @@ CHANGES = {
 }
 # Changes that the proofs must not pass: a wrong level-start token, which both flows can refute, and
 # extra loads of filter 2's state after every job, which k-induction at a small depth cannot refute
-# but must not prove.
+# but must not prove. The lemmas of flush_row with room for one item only must be refuted on the
+# frozen RTL, which queues two items a few cycles after a level start.
+QUEUE = CHANGES["flush_row"]["lemma"]
 SELF_TESTS = {
     "start_token": {"patch": "start_token.patch", "top": "store_path"},
     "add_step_late": dict(CHANGES["add_step"], patch="add_step_late.patch"),
+    "queue_bound": dict(CHANGES["flush_row"], lemma=dict(QUEUE, holds=[text.replace("<= 3'd2", "<= 3'd1") for text in QUEUE["holds"]])),
 }
 
 SOURCES = ["filter_bank.v", "fb_tree.v", "fb_output.v", "feature_store.v", "fs_map.v"]
 STREAM = ["clk", "rst_n", "cu_valid", "cu_kind", "cu_data", "cu_row", "cu_col"]
+MONITOR = {"stream_open": 1, "stream_cols": 7, "stream_row": 7, "stream_col": 7}
 
 STUBS = """
 (* blackbox *)
@@ -218,13 +255,19 @@ def wrapper(name, instance, ports, prefix, ready, checks):
     lines += [f"  input [{ports[port][1] - 1}:0] {port}," for port in inputs[:-1]]
     lines += [f"  input [{ports[inputs[-1]][1] - 1}:0] {inputs[-1]}", ");", ""]
     lines += [f"  wire [{ports[port][1] - 1}:0] {port};" for port in outputs]
+    lines += [f"  wire [{width - 1}:0] {signal};" for signal, width in MONITOR.items()]
     lines += ["", f"  {instance} u_design ("]
     lines += [f"    .{port} ({port})," for port in inputs + outputs[:-1]]
-    lines += [f"    .{outputs[-1]} ({outputs[-1]})", "  );", "", "  cell_stream u_stream ("]
-    lines += [f"    .{signal} ({prefix}{signal})," for signal in STREAM]
-    lines += [f"    .cu_ready ({ready})", "  );", ""]
-    lines += checks + ["", "endmodule"]
+    lines += [f"    .{outputs[-1]} ({outputs[-1]})", "  );", ""]
+    lines += stream(prefix, ready) + checks + ["", "endmodule"]
     return "\n".join(lines) + "\n"
+
+
+def stream(prefix, ready):
+    """The token stream monitor, with its state on wires of the same names for the lemmas."""
+    connections = [f"    .{signal} ({prefix}{signal})" for signal in STREAM] + [f"    .cu_ready ({ready})"]
+    connections += [f"    .{signal} ({signal})" for signal in MONITOR]
+    return ["  cell_stream u_stream (", ",\n".join(connections), "  );", ""]
 
 
 def solve(work, task, design, top, engine, seconds, depth=None):
@@ -288,18 +331,24 @@ def prove(name, change, out, engine, seconds):
     assumed = []
     lemma = change.get("lemma")
     if lemma:
+        holds = [lemma["holds"]] if isinstance(lemma["holds"], str) else lemma["holds"]
+
+        def conditions(prefix):
+            names = {key: f"{prefix}lemma_{key}" for key in lemma["signals"]}
+            return [text.format(**names, **{signal: signal for signal in MONITOR}) for text in holds]
+
         ports = prepare(work, ["gold"], "lemma", [])
-        holds = lemma["holds"].format(**{key: f"lemma_{key}" for key in lemma["signals"]})
         (work / "lemma_proof.sv").write_text(wrapper("lemma_proof", "gold", ports, "", "cu_ready",
-                                                     [f"  always @* assert ({holds});"]))
-        verdict, elapsed = solve(work, "lemma_task", "lemma", "lemma_proof", engine, seconds)
+                                                     [f"  always @* assert ({text});" for text in conditions("")]))
+        lemma_engine = lemma.get("engine", engine)
+        verdict, elapsed = solve(work, "lemma_task", "lemma", "lemma_proof", lemma_engine, seconds, lemma.get("depth"))
         word = {"PASS": "PROVED", "FAIL": "FAILED"}.get(verdict, "UNDECIDED")
-        print(f"equivalence: lemma of {name} on the frozen RTL {word} ({verdict} after {elapsed:.0f} s, {engine})")
+        count = f"{len(holds)} lemmas" if len(holds) > 1 else "lemma"
+        print(f"equivalence: {count} of {name} on the frozen RTL {word} ({verdict} after {elapsed:.0f} s, {lemma_engine})")
         if word != "PROVED":
             print(f"EQUIVALENCE UNDECIDED {name} (lemma {word.lower()})")
-            return "UNDECIDED"
-        holds = lemma["holds"].format(**{key: f"gold_lemma_{key}" for key in lemma["signals"]})
-        assumed = [f"  always @* assume ({holds});"]
+            return f"LEMMA {word}"
+        assumed = [f"  always @* assume ({text});" for text in conditions("gold_")]
 
     if "except" in change:
         return relate(name, change, work, assumed, engine, seconds)
@@ -337,14 +386,13 @@ def relate(name, change, work, assumed, engine, seconds):
     lines += [f"  input [{ports[inputs[-1]][1] - 1}:0] {identifier(inputs[-1])}", ");", ""]
     for label in ("gold", "gate"):
         lines += [f"  wire [{ports[port][1] - 1}:0] {side(label, port)};" for port in outputs]
+    lines += [f"  wire [{width - 1}:0] {signal};" for signal, width in MONITOR.items()]
     for label in ("gold", "gate"):
         lines += ["", f"  {label} u_{label} ("]
         connections = [f"    .{identifier(port)} ({identifier(port)})" for port in inputs]
         connections += [f"    .{identifier(port)} ({side(label, port)})" for port in outputs]
         lines += [",\n".join(connections), "  );"]
-    lines += ["", "  cell_stream u_stream ("]
-    lines += [f"    .{signal} ({signal})," for signal in STREAM]
-    lines += [f"    .cu_ready ({side('gold', 'cu_ready')})", "  );", ""]
+    lines += [""] + stream("", side("gold", "cu_ready"))
     lines += assumed
     lines += ["  always @* begin"]
     lines += [f"    assert ({side('gold', port)} == {side('gate', port)});" for port in compared]
@@ -367,7 +415,7 @@ def main():
     parser = argparse.ArgumentParser(description="Prove changes of the RTL equivalent at the scope's outputs.")
     parser.add_argument("changes", nargs="*", help="changes to prove (default: all)")
     parser.add_argument("--self-test", action="store_true", help="pass only if a known visible change fails")
-    parser.add_argument("--out", default=str(ROOT / "build" / "tests" / "equivalence"))
+    parser.add_argument("--out", default=str(Path(os.environ.get("TESTS_BUILD", ROOT / "build" / "tests")) / "equivalence"))
     parser.add_argument("--engine", default="abc scorr; pdr")
     parser.add_argument("--seconds", type=int, default=3600)
     arguments = parser.parse_args()
@@ -377,6 +425,9 @@ def main():
         words = {name: prove(name, change, out, arguments.engine, arguments.seconds) for name, change in SELF_TESTS.items()}
         if words["start_token"] != "FAILED" or words["add_step_late"] == "PROVED":
             print("EQUIVALENCE SELF-TEST FAIL: a visible change was proved or not refuted")
+            return 1
+        if words["queue_bound"] != "LEMMA FAILED":
+            print("EQUIVALENCE SELF-TEST FAIL: a false lemma was not refuted")
             return 1
         print("EQUIVALENCE SELF-TEST PASS")
         return 0
