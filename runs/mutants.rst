@@ -281,4 +281,4 @@ Landing checks after the hang bound
    * - xsim
      - XSIM PASS
 
-The survivors of the default draw are 5 (``flush_row[5]``, equivalence undecided above), 11 (``add_step``, proved equivalent above, which the tool does not read) and 25 (waiting flag, unreachable at the ports as far as tried). 95 (``take_extra_end``) is caught by ``pixel_rate``. Against the draw before this work, the control draw rises from 19 to 20 of 20, and the overall draw stays at 27 of 30. The bench times are in the run record of the bench.
+The survivors of the default draw are 5 (``flush_row[5]``, undecided when this draw was run and proved equivalent since, see above), 11 (``add_step``, proved equivalent above, which the tool does not read) and 25 (waiting flag, unreachable at the ports as far as tried). 95 (``take_extra_end``) is caught by ``pixel_rate``. Against the draw before this work, the control draw rises from 19 to 20 of 20, and the overall draw stays at 27 of 30. The bench times are in the run record of the bench.

@@ -17,7 +17,7 @@ The design is signed off. The RTL is frozen at commit 03f5c3a and the outline at
 | about 32,000 cells (an estimate), LANES 6 to 10 | 58,378 logic cells at LANES = 6, the smallest accepted setting, buffers and ties aside; signoff size passes (at most 64,000). The tree engine takes 31,176 of them against 12,200 planned; the breakdown and its cause are in doc/spec.rst, Size. Nothing is padded or cut | synthesis stage of the fourth pass; doc/spec.rst | above the estimate, within the size limit |
 | tree engine at most 5.0 cycles per tree | 4.74 for a group of six windows (bench_tree_cycles), which is 6.32 for eight windows; the schedule model gives 4.75 on the same levels | sign-off bench of the fourth pass; runs/schedule_model.rst | met as read per group of LANES windows |
 | one pixel per clk_pix at every width | pixel_rate passes with pix_ready held high | sign-off bench of the fourth pass | met in simulation |
-| bench against the model, coverage, mutants | 14 of 14 bench items, ten runs with a hang bound on every level; lines 99.8%, branches 99.8%; mutants pass the bars, survivors 5, 11 and 25 of the default draw explained in runs/mutants.rst (11 proved equivalent by an equivalence run, 5 undecided) | sign-off of the fourth pass, runs/mutants.rst | met |
+| bench against the model, coverage, mutants | 14 of 14 bench items, ten runs with a hang bound on every level; lines 99.8%, branches 99.8%; mutants pass the bars, survivors 5, 11 and 25 of the default draw explained in runs/mutants.rst (5 and 11 proved equivalent by `make equivalence`, which the tool does not read; 25 not reached at the ports) | sign-off of the fourth pass, runs/mutants.rst | met |
 | placed timing within 5% of the period (-0.43 ns on clk_core) | -0.725 ns before the placement stage's setup repair, +0.158 ns after it; clk_pix +5.22 ns | fourth pass, detailed placement | met after the placement repair |
 | setup at the slow corner, clk_core 8.695 ns, 5% OCV | +0.289 ns at sign-off (+0.095 ns in the flow's own final timing) | sign-off of the fourth pass | met |
 | setup at the slow corner, clk_pix 13.468 ns | met at sign-off | sign-off of the fourth pass | met |
