@@ -114,7 +114,16 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 2.01
+   * - full_pass_release (LANES = 6)
+     - bb880c8 (RTL 03f5c3a)
+     - release build: one make signoff from an empty build folder, every figure equal to full_pass_closing
+     - +0.289
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 2.01
 
 The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last complete sign-off run, written by ``signoff run --record``.
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last complete sign-off run, written by ``signoff run --record``.

@@ -171,7 +171,7 @@ What this build does not show
 -----------------------------
 
 - The first ``make signoff`` at commit 88409e3 ran the layout and the own checks but stopped at sign-off, which refuses ``--release`` together with ``--record``. The Makefile was corrected (commit 5e2bb4f), and the recipe's sign-off command, ``signoff run signoff/harmonium.toml -j 12 --record``, was then run by hand on the same build and clone. No stage was built by hand.
-- The build folder was not empty when make reached the ECO stage, for the reason given at the top. While the ECO stage was being changed, flow/clock_tree.tcl was edited once and then put back byte for byte. One make run in between had already rewritten the tree stage's stamp. That stamp was copied back, with its date, from the first build folder, so that make would not rebuild the tree from the same inputs. A single ``make signoff`` from an empty folder at the final commit has not been run.
+- The build folder was not empty when make reached the ECO stage, for the reason given at the top. While the ECO stage was being changed, flow/clock_tree.tcl was edited once and then put back byte for byte. One make run in between had already rewritten the tree stage's stamp. That stamp was copied back, with its date, from the first build folder, so that make would not rebuild the tree from the same inputs. A single ``make signoff`` from an empty folder at the final commit has not been run. The release build (full_pass_release.rst) later ran it and gave the same figures.
 - Sign-off reads the SRAMs as black boxes, and no density check was run. The DRC deck on the clips above is the only check of the merged SRAM layouts.
 - The clock tree's pads are 36% more than in the third pass. A tree stage that keeps trunk nets short enough for the estimate to hold was not tried.
 - The sign-off bench took 43 s for its ten runs, over the 40 s that the tool names for gatesim and mutants.
