@@ -5,7 +5,7 @@ Harmonium-PDET is delivered to the SoC as one flat hard macro, ``harmonium``, of
 
 Every figure in these notes that depends on the layout comes from the release build (RTL 03f5c3a, commit bb880c8, run record Release build), and stands in a table whose Run column names it. That build is one ``make signoff`` from an empty build folder on a clean checkout, and every figure of its layout is equal to that of the fourth full pass, the closing build. A figure marked as an estimate rests on a typical-only model or on an abstract.
 
-That build is signed off. Its sign-off run passed 29 checks with nothing pending, and every own check of the project passed.
+That build is signed off. Its sign-off run passed 29 checks with nothing pending, and every own check of the project passed. The sign-off command's release run, with its release bars, also passed on it (30 checks).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Release build
 =============
 
-The release build is one ``make signoff THREADS=12`` on a clean clone of commit bb880c8 with an empty build folder, with nothing done by hand between its start and its end. The RTL is the frozen one (commit 03f5c3a), and the stage scripts are those of commit 88409e3, the closing build's (runs/full_pass_closing.rst). Since that commit only the Makefile's sign-off recipe, documents, records and the equivalence tests have changed. The make command ran the layout, the hand-off views, ``signoff run signoff/harmonium.toml -j 12 --record`` and the project's own checks. ``signoff run signoff/harmonium.toml -j 12 --release`` was then started on the same build and clone.
+The release build is one ``make signoff THREADS=12`` on a clean clone of commit bb880c8 with an empty build folder, with nothing done by hand between its start and its end. The RTL is the frozen one (commit 03f5c3a), and the stage scripts are those of commit 88409e3, the closing build's (runs/full_pass_closing.rst). Since that commit only the Makefile's sign-off recipe, documents, records and the equivalence tests have changed. The make command ran the layout, the hand-off views, ``signoff run signoff/harmonium.toml -j 12 --record`` and the project's own checks. ``signoff run signoff/harmonium.toml -j 12 --release`` then ran on the same build and clone and passed.
 
 The build started at 13:12:25 UTC and make ended at 17:55:48 UTC with exit status 0, a wall time of 4 hours 43 minutes (4:43:23 by ``/usr/bin/time``). The layout, from synthesis to the last view, took 2 hours 54 minutes, the recorded sign-off run 94 minutes and the own checks 16 minutes.
 
@@ -65,9 +65,13 @@ Sign-off
 
     SIGNOFF PASS harmonium: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The clone stood beside the locked limits, so the lock check compared them and passed, which makes 29 checks against the closing build's 28. The run's figures, written to runs/signoff.csv, are equal to the closing build's in every column: setup slack +0.289 ns at slow with 5% OCV, hold slack +0.059 ns, 139.21 mW at typical on the workload, 2,012,696 um2 of cells, 7.35 m of wire.
+In this clone the lock check found the locked limits, compared them and passed, which makes 29 checks against the closing build's 28. The run's figures, written to runs/signoff.csv, are equal to the closing build's in every column: setup slack +0.289 ns at slow with 5% OCV, hold slack +0.059 ns, 139.21 mW at typical on the workload, 2,012,696 um2 of cells, 7.35 m of wire.
 
-``signoff run signoff/harmonium.toml -j 12 --release`` was started on the same build and clone at 17:56 UTC, after make ended.
+``signoff run signoff/harmonium.toml -j 12 --release`` ran on the same build and clone from 17:56 to 18:19 UTC (1,405 s) and ended with::
+
+    SIGNOFF PASS harmonium: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed 16 of 16 items, every recorded figure equal to runs/signoff.csv. Its report gives a clock pin slew of 53.3 ps at typical (u_pix_reset.stage2), port skew at slow of 0.079 ns on clk_core, 0.125 ns on clk_pix and 0.163 ns on clk_scan, 139.21 mW at typical on the workload with the clock network at 68.47 mW, and static IR drop of 0.068% on VSS and 0.077% on VDD. Its drc check took 1,388 s against the recorded run's 5,608 s; why the recorded run's DRC took four times as long was not looked into.
 
 Own checks
 ----------
@@ -84,4 +88,4 @@ The same ``make signoff`` ran the project's own checks after sign-off, and all p
 Hand-off records from this build
 --------------------------------
 
-After make ended, ``scripts/compare_views.tcl`` was run on this build's views and routed database, as ``make compare-views`` runs it, and wrote runs/views_compare.rst. The pin table that ``make pin-table`` writes from this build's abstract is equal to doc/pins.rst, and the layout picture drawn from this build's final DEF is byte for byte runs/layout.png.
+Once the views were written, while make's sign-off run was in its drc check, the commands of ``make compare-views`` were run by hand on this build's views and routed database, at two threads and outside make, and wrote runs/views_compare.rst. They only read the build. The pin table that ``make pin-table`` writes from this build's abstract is equal to doc/pins.rst, and the layout picture drawn from this build's final DEF is byte for byte runs/layout.png.

@@ -10,7 +10,7 @@ The picture shows the routed layout of the release build (RTL 03f5c3a, commit bb
 
 ## Status
 
-The design is signed off. The RTL is frozen at commit 03f5c3a and the outline at 3073.14 x 2048.76 um. The release build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit bb880c8, with no step by hand, in 4 h 43 min (runs/full_pass_release.rst). Sign-off gave SIGNOFF PASS with 29 checks passed and nothing pending, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. signoff/pending is empty. Every figure of that build, at every stage, equals the fourth full pass, the closing build (runs/full_pass_closing.rst). The figures below come from the release build and its sign-off run (runs/signoff.csv) unless stated.
+The design is signed off. The RTL is frozen at commit 03f5c3a and the outline at 3073.14 x 2048.76 um. The release build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit bb880c8, with no step by hand, in 4 h 43 min (runs/full_pass_release.rst). Sign-off gave SIGNOFF PASS with 29 checks passed and nothing pending, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. `signoff run signoff/harmonium.toml --release` then gave SIGNOFF PASS with 30 checks passed on the same build. signoff/pending is empty. Every figure of that build, at every stage, equals the fourth full pass, the closing build (runs/full_pass_closing.rst). The figures below come from the release build and its sign-off run (runs/signoff.csv) unless stated.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Nothing is pending. The clock tree carries 8,952 balancing pads, 2,355 more than
 
 ## Release 1.0
 
-Release 1.0 is the release build: commit bb880c8, RTL 03f5c3a, one `make signoff THREADS=12` from an empty build folder on a clean clone, and its sign-off run (runs/full_pass_release.rst, runs/signoff.csv). The figures in the table above come from it. `signoff run signoff/harmonium.toml --release` on the same build, the release bars, is recorded in runs/full_pass_release.rst.
+Release 1.0 is the release build: commit bb880c8, RTL 03f5c3a, one `make signoff THREADS=12` from an empty build folder on a clean clone, and its sign-off run (runs/full_pass_release.rst, runs/signoff.csv). The figures in the table above come from it. `signoff run signoff/harmonium.toml --release` on the same build gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them (every recorded figure equal to runs/signoff.csv).
 
 `make views` writes the hand-off views into build/flow/views: the GDS with the kit's SRAM layouts inside it (harmonium.gds), the LEF abstract (harmonium.lef), Liberty models in func mode at the slow, typical and fast corners and in shift mode at the slow corner (harmonium_func_slow.lib and the rest), the routed netlist (harmonium.v) and the one with supply connections for LVS (harmonium_pg.v), a SPEF for each extraction corner and the SDC of both modes. doc/integration.rst gives the SoC team the pins, clocks, port budgets, resets, scan, SRAM views and power, and runs/views_compare.rst compares the models with flat timing of the release build. `make cells` derives the restricted cell list and writes runs/cell_list.rst, and `make check-final-cells` checks the netlist and GDS against it.
 
