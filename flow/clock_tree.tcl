@@ -61,6 +61,7 @@ proc node_depth {node} {
 # Every register should reach the latest one (target). Each node takes, in
 # whole pads, the delay that every register below it still lacks, so a common
 # shift is paid once at the highest node and no register passes the target.
+# The leaf's registers keep what is left, at most a pad.
 proc plan_pads {clock target} {
     global children sinks latency need pads
     array unset need
@@ -86,12 +87,11 @@ proc plan_pads {clock target} {
     return [llength $pads]
 }
 
-# The first pad in front of a tree buffer costs more than the rest, because
-# the buffer then sees a slower edge.
+# The first pad in front of a tree buffer or gate costs more than the rest,
+# because that cell then sees a slower edge.
 # A register may end up to pad_overshoot after the target.
-proc pad_count {need load} {
-    set first [expr {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]] ? \
-        $::pad_delay_buffer : $::pad_delay}]
+proc pad_count {need} {
+    set first $::pad_delay_buffer
     set need [expr {$need + $::pad_overshoot}]
     if {$need < $first} {
         return [list 0 0.0]
@@ -101,22 +101,14 @@ proc pad_count {need load} {
 }
 
 proc distribute_pads {node applied target} {
-    global children sinks latency need pads input
+    global children need pads input
     if {[info exists children($node)]} {
         foreach child $children($node) {
-            lassign [pad_count [expr {$need($child) - $applied}] $input($child)] count delay
+            lassign [pad_count [expr {$need($child) - $applied}]] count delay
             if {$count > 0} {
-                lappend pads [list node $child $count]
+                lappend pads [list $child $count]
             }
             distribute_pads $child [expr {$applied + $delay}] $target
-        }
-    }
-    if {[info exists sinks($node)]} {
-        foreach pin $sinks($node) {
-            lassign [pad_count [expr {$target - $latency($pin) - $applied}] [get_pins $pin]] count delay
-            if {$count > 0} {
-                lappend pads [list sink $pin $count]
-            }
         }
     }
 }
@@ -140,8 +132,8 @@ proc insert_pads {pin count} {
 proc apply_pads {} {
     set total 0
     foreach entry $::pads {
-        lassign $entry kind name count
-        insert_pads [expr {$kind eq "node" ? $::input($name) : [get_pins $name]}] $count
+        lassign $entry name count
+        insert_pads $::input($name) $count
         incr total $count
     }
     return $total
@@ -250,13 +242,14 @@ proc plan_clock {clock target} {
 }
 
 # Delay of every pad from its extracted wires. New pads are planned with the
-# median of those in front of registers and of those in front of tree buffers,
-# the latter with the configured step for the slower edge that the buffer sees.
+# median of those that drive another pad and of those in front of a tree
+# buffer or gate. Where a tree has too few of either, the configured delay
+# stays.
 proc measure_pads {} {
     global pad_measured
     array unset pad_measured
-    set register_delays {}
-    set buffer_delays {}
+    set chain_delays {}
+    set node_delays {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![regexp {^clock_(trim_)?pad_[0-9]+$} $name]} {
@@ -266,18 +259,18 @@ proc measure_pads {} {
         set pad_measured($name) $delay
         set load [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] \
             {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-        if {[[[$load getInst] getMaster] getName] in $::clock_buffers} {
-            lappend buffer_delays $delay
+        if {[regexp {^clock_(trim_)?pad_[0-9]+$} [[$load getInst] getName]]} {
+            lappend chain_delays $delay
         } else {
-            lappend register_delays $delay
+            lappend node_delays $delay
         }
     }
-    if {[llength $register_delays] < 10 || [llength $buffer_delays] < 10} {
-        error "clock_tree: too few pads to measure ([llength $register_delays] before registers, [llength $buffer_delays] before buffers)"
+    if {[llength $chain_delays] >= 10} {
+        set ::pad_delay [lindex [lsort -real $chain_delays] [expr {[llength $chain_delays] / 2}]]
     }
-    set step [expr {$::pad_delay_buffer - $::pad_delay}]
-    set ::pad_delay [lindex [lsort -real $register_delays] [expr {[llength $register_delays] / 2}]]
-    set ::pad_delay_buffer [expr {[lindex [lsort -real $buffer_delays] [expr {[llength $buffer_delays] / 2}]] + $step}]
-    puts [format "%s: %d pads measured, %.3f ns before a register and %.3f ns before a tree buffer" \
-        $::log_prefix [array size pad_measured] $::pad_delay $::pad_delay_buffer]
+    if {[llength $node_delays] >= 10} {
+        set ::pad_delay_buffer [lindex [lsort -real $node_delays] [expr {[llength $node_delays] / 2}]]
+    }
+    puts [format "%s: %d pads measured, %d in chains, %.3f ns in a chain and %.3f ns before a tree buffer or gate" \
+        $::log_prefix [array size pad_measured] [llength $chain_delays] $::pad_delay $::pad_delay_buffer]
 }

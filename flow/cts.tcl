@@ -25,6 +25,7 @@ puts "cts: [dict size $srams] SRAM clock pins held back"
 
 # trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
@@ -41,6 +42,7 @@ estimate_parasitics -placement
 unset_timing_derate
 
 source flow/clock_tree.tcl
+set pad_overshoot $clock_pad_overshoot
 
 # fanout limit
 # The builder gives some small gated nets a single buffer for 16 registers.
@@ -166,12 +168,172 @@ puts "cts: $moved tree buffers moved to their far sinks, $far_serial far sink gr
 detailed_placement
 estimate_parasitics -placement
 
+# nets across macros
+# A clock net whose driver and one of its loads lie on opposite sides of a
+# macro is routed round the macro, and such nets extract up to three times the
+# estimated capacitance. The load is moved to a node on its own side that
+# takes the clock within clock_level_tolerance of the old driver, behind the
+# same clock gate, and has room under the fanout limit.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc across_macro {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set low_x [expr {min($x0, $x1)}]
+    set high_x [expr {max($x0, $x1)}]
+    set low_y [expr {min($y0, $y1)}]
+    set high_y [expr {max($y0, $y1)}]
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$low_y < $bottom && $high_y > $top && $high_x > $left && $low_x < $right} {
+            return 1
+        }
+        if {$low_x < $left && $high_x > $right && $high_y > $bottom && $low_y < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc gate_above {node} {
+    for {set above $::parent($node)} {[info exists ::input($above)]} {set above $::parent($above)} {
+        if {![string match sg13g2_buf_* [get_property [get_cells $above] ref_name]]} {
+            return $above
+        }
+    }
+    return $above
+}
+
+proc is_below {node ancestor} {
+    for {} {[info exists ::parent($node)]} {set node $::parent($node)} {
+        if {$::parent($node) eq $ancestor} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set rehung 0
+set stayed 0
+foreach clock {clk_core clk_pix} {
+    read_tree $clock
+    set place [dict create]
+    set arrival [dict create]
+    set domain [dict create]
+    set output_net [dict create]
+    foreach node [array names input] {
+        set inst [sta::sta_to_db_inst [get_cells $node]]
+        dict set place $node [$inst getLocation]
+        dict set arrival $node [get_property $input($node) arrival_max_rise]
+        dict set domain $node [gate_above $node]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set output_net $node [$iterm getNet]
+            }
+        }
+    }
+    foreach node [dict keys $output_net] {
+        if {![info exists children($node)]} {
+            continue
+        }
+        foreach child $children($node) {
+            if {![across_macro [dict get $place $node] [dict get $place $child]]} {
+                continue
+            }
+            set best ""
+            set best_distance 1e12
+            lassign [dict get $place $child] child_x child_y
+            foreach other [dict keys $output_net] {
+                if {$other eq $node || [dict get $domain $other] ne [dict get $domain $node]
+                        || abs([dict get $arrival $other] - [dict get $arrival $node]) > $clock_level_tolerance
+                        || ![string match sg13g2_buf_* [get_property [get_cells $other] ref_name]]
+                        || [llength [[dict get $output_net $other] getITerms]] > $clock_cluster_size
+                        || [across_macro [dict get $place $other] [dict get $place $child]]
+                        || [is_below $other $child]} {
+                    continue
+                }
+                lassign [dict get $place $other] x y
+                set distance [expr {abs($x - $child_x) + abs($y - $child_y)}]
+                if {$distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                incr stayed
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $input($child)]
+            $iterm disconnect
+            $iterm connect [dict get $output_net $best]
+            incr rehung
+        }
+    }
+}
+puts "cts: $rehung loads moved off nets across a macro, $stayed left on them"
+estimate_parasitics -placement
+
+# registers on branch nodes
+# The builder hangs some registers straight on a node that also drives other
+# buffers, and they arrive a level early. The balancing below can only delay
+# whole nodes, so each such register moves to the nearest leaf behind the
+# same gate that has room under the fanout limit.
+set moved_registers 0
+set kept_registers 0
+foreach clock {clk_core clk_pix} {
+    read_tree $clock
+    set leaves [dict create]
+    foreach node [array names sinks] {
+        if {![info exists children($node)] && [info exists input($node)]
+                && [string match sg13g2_buf_* [get_property [get_cells $node] ref_name]]} {
+            set inst [sta::sta_to_db_inst [get_cells $node]]
+            set net [[$inst findITerm X] getNet]
+            dict lappend leaves [gate_above $node] [list $net {*}[$inst getLocation]]
+        }
+    }
+    foreach node [array names sinks] {
+        if {![info exists children($node)] || ![info exists input($node)]} {
+            continue
+        }
+        set domain [gate_above $node]
+        foreach pin $sinks($node) {
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            set best_distance [ord::microns_to_dbu $clock_rehang_reach]
+            foreach leaf [expr {[dict exists $leaves $domain] ? [dict get $leaves $domain] : {}}] {
+                lassign $leaf net leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$distance < $best_distance && [llength [$net getITerms]] <= $clock_cluster_size} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                incr kept_registers
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved_registers
+        }
+    }
+}
+puts "cts: $moved_registers registers moved from branch nodes to leaves, $kept_registers kept"
+estimate_parasitics -placement
+
 # balancing
 foreach clock {clk_core clk_pix} {
     report_spread built $clock
+    set target [lindex [register_spread $clock] 2]
     for {set pass 1} {$pass <= $balance_passes} {incr pass} {
         read_tree $clock
-        plan_pads $clock [lindex [register_spread $clock] 2]
+        plan_pads $clock $target
         set added [apply_pads]
         detailed_placement
         estimate_parasitics -placement
