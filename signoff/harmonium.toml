@@ -115,3 +115,12 @@ scheme = "qualified"
 from = ["u_pix_fifo.g_word[*].word"]
 to = ["u_pix_fifo.g_slot[*].slot"]
 reason = "a FIFO word is read only after the synchronized write pointer has passed it"
+
+# clock network and total power at typical on the workload
+[[goal]]
+figure = "clock_power_mw"
+max = 40.0
+
+[[goal]]
+figure = "power_mw"
+max = 112.0
