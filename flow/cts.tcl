@@ -131,7 +131,7 @@ foreach net [$block getNets] {
             lappend net_sinks [list [microns $x] [microns $y] $iterm]
         }
     }
-    if {$driver eq "" || ![regexp {^(clkbuf_|clock_split_)} [$driver getName]] || ![llength $net_sinks]} {
+    if {$driver eq "" || ![regexp {^(clkbuf_|clock_split_|max_length|wire|delaybuf_)} [$driver getName]] || ![llength $net_sinks]} {
         continue
     }
     lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y

@@ -137,10 +137,12 @@ if {$mode in {clock skew}} {
 }
 
 # A shift round repairs hold only, since the functional paths are not timed in
-# it and a buffer it adds could slow one of them.
+# it and a buffer it adds could slow one of them. It still buffers nets that
+# the last functional round left over a limit.
 if {$mode eq "func"} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
+}
+if {$mode in {func shift}} {
     # A net routed round a macro is much longer than its Steiner tree, and
     # repair_design, which sizes by that tree, leaves it over the slew or
     # capacitance limit. Each such net gets a strong buffer beside its driver.
@@ -192,7 +194,8 @@ if {$mode eq "func"} {
             -buffer_name detour_buffer_$detour_serial -net_name detour_net_$detour_serial
     }
     puts "eco: $detour_serial nets over the slew or capacitance limit buffered at their drivers"
-
+}
+if {$mode eq "func"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
         -max_passes $eco_setup_passes -skip_buffer_removal
 }
