@@ -1,0 +1,164 @@
+Clock tree for power
+====================
+
+Release 1.0 spends 68.47 mW of its 139.21 mW in the clock network at typical on the workload. Its trees hold 3,913 buffers, all of them sg13g2_buf_16 but 105 buf_8, and 8,952 sg13g2_buf_2 balancing pads (4,118 from the tree stage and 4,834 from the ECO's clock rounds). This record follows the rebuild of the trees on the frozen RTL. The RTL and every stage before the tree are unchanged, and the tree stage was tried on the detailed-placement database of the release build.
+
+Where the power goes
+--------------------
+
+Sign-off's power report of the release build, split by instance name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - power (mW)
+   * - builder's tree buffers above the leaves (buf_16)
+     - 2,607
+     - 21.22
+   * - builder's leaf buffers (buf_16)
+     - 1,073
+     - 20.96
+   * - ECO pads (buf_2)
+     - 4,834
+     - 11.49
+   * - tree-stage pads (buf_2)
+     - 4,118
+     - 10.17
+   * - builder's insertion-delay chains (buf_16)
+     - 122
+     - 2.82
+   * - clock gates, split, far-group and SRAM buffers
+     - 335
+     - 1.81
+
+Of the tree-stage pads, 3,834 stood alone in front of one register each. The balancing then gave each node the delay that every register below it still lacked, so a leaf whose registers straddled the target was padded register by register. A leaf buf_16 drives eight registers within 60 um, about 45 fF, and its internal power alone was 15.77 mW over the 1,073 leaves.
+
+Clock power was estimated at the tree stage with the typical Liberty, placement parasitics and the activity of the release build's sign-off run on the workload (instance names that changed take the activity propagated from their drivers). On the release build's final database this estimate gives 58.56 mW against sign-off's 68.47 mW from extraction, so it reads about 15% low. The figures below compare trees with each other on that estimate.
+
+Estimates against extraction
+----------------------------
+
+The release build's clock nets were estimated from placement and compared with the extraction of its routed database (both at nominal capacitance). Over all 8,343 clock nets the estimate is 4% above the extraction. The 24 nets whose driver and a load lie on opposite sides of a macro extract at a median of 1.60 times their estimate, and 15 of the 20 nets that extract at more than 1.4 times their estimate are among them. They are the tree engine's nets across tree_ram0 and tree_ram1, whose routes go round the macro pair, and they include the level-six stage_clk net that made the ECO pad the rest of the tree in release 1.0. The per-micron capacitance of Metal4 is not the cause.
+
+Tree-stage trials
+-----------------
+
+Each trial ran flow/cts.tcl on the release build's detailed-placement database at the slow corner without derate. Spreads are of the clk_core registers, SRAMs left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clk_core arrivals (ns)
+     - spread (ns)
+     - pads
+     - clock power estimate (mW)
+   * - release 1.0 builder, before balancing
+     - 2.533 to 3.089
+     - 0.556
+     - 0
+     - 39.57
+   * - release 1.0, balanced register by register
+     - 3.093 to 3.255
+     - 0.162
+     - 4,153
+     - 48.96
+   * - every tree buffer resized after the builder, buf_2 to buf_16 at 0.12 ns slew
+     - 4.419 to 6.377
+     - 1.958
+     - 0
+     - not taken further
+   * - the same with buf_4 to buf_16 at 0.09 ns
+     - 3.789 to 5.289
+     - 1.500
+     - 0
+     - not taken further
+   * - the same at 0.07 ns
+     - 3.688 to 5.138
+     - 1.450
+     - 0
+     - not taken further
+   * - buf_4 leaves from the builder, before balancing
+     - 2.579 to 3.407
+     - 0.828
+     - 0
+     - 25.92
+   * - buf_4 leaves, balanced by whole nodes only
+     - 3.062 to 3.497
+     - 0.436
+     - 499
+     - not taken further
+   * - with loads moved off nets across a macro
+     - 3.042 to 3.497
+     - 0.456
+     - 552
+     - not taken further
+   * - with registers moved from branch nodes to leaves
+     - 3.058 to 3.406
+     - 0.347
+     - 588
+     - 28.12
+   * - with a fixed target, 0.05 ns overshoot and three passes (taken)
+     - 3.229 to 3.450
+     - 0.222
+     - 796 on clk_core, 47 on clk_pix
+     - see below
+   * - as taken, with the builder's H-tree in buf_8
+     - not balanced
+     - 0.825 as built
+     - 626 after two passes
+     - 25.29
+
+Resizing the builder's tree afterwards lengthened the insertion delay by 1 to 3 ns and tripled the spread. The builder balances its H-tree with the delays of its own buffer, and a branch that gets a different size is no longer matched to its twin. That approach was dropped. Asking the builder itself for buf_4 leaves cut the estimate by a third, because the leaves' own power and the input load that they put on the level above both fell.
+
+Balancing by whole nodes alone left the spread at 0.44 ns. The cause was 94 registers that the builder had hung on branch nodes beside their buffers, one level early. A node that drives such a register and later buffers cannot be delayed without delaying both, so those registers stayed early. Moving each to the nearest leaf behind the same gate with room under the fanout limit (92 moved, 2 kept within 250 um) removed that limit. Holding the target at the latest register of the built tree, instead of the latest after each pass, stopped the overshoot from raising the target from pass to pass.
+
+Of the 63 loads on nets across a macro, 42 found a node on their own side at the same arrival behind the same gate, and 21 did not.
+
+The taken tree is that of commit ee25c85.
+
+Trial build of commit ee25c85
+-----------------------------
+
+The build folder held the synthesis, floorplan and placement of this commit, equal byte for byte to the release build's detailed-placement database. ``make views THREADS=12`` then ran every stage from the tree to the views. It is not a release build. During the second functional ECO round the ECO scripts were edited in the checkout, and OpenROAD, which reads its script while it runs, stopped after saving 08_eco_2.odb with an error in the text that it had read. The scripts were put back to the content that the stage's stamp holds, and the rest of the ECO recipe (extraction of 08_eco_2, the shift round, the final extraction and both timing checks) was run by hand with the same commands, followed by ``make views``. ``signoff run signoff/harmonium.toml -j 13`` and the project's own checks then ran on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - wall time
+   * - clock tree
+     - 42 loads moved off nets across a macro and 21 left on them; 92 registers moved to leaves and 2 kept; clk_core 0.808 ns as built, 0.335, 0.272 and 0.222 ns after each pass, 0.261 ns on legal places, with 796 pads; clk_pix 0.119 ns with 32 pads and 15 at its root; SRAM clock pins 0.350 to 0.451 ns ahead of the register mean
+     - 29 min
+   * - repair, func then shift
+     - slow setup -0.173 to +0.064 ns; 1,651 hold buffers in func mode and 1,702 after shift mode
+     - 3.5 min
+   * - global route
+     - no overflow (Metal2 52.3%, Metal3 46.0%, Metal4 23.8%, Metal5 17.5%); slow setup -0.266 ns, hold +0.042 ns at slow and +0.011 ns at fast
+     - 5 min
+   * - detailed route
+     - 0 DRC markers after two antenna rounds, 82,998 cells, 54.9%
+     - 22 min
+   * - ECO, clock round
+     - on the extraction: clk_core 3.136 to 3.761 ns (spread 0.624), clk_pix 3.200 to 3.457 ns; 466 pads added and 15 taken out
+     - 15 min
+   * - ECO, skew round
+     - clk_core 3.287 to 3.588 ns (0.301), clk_pix 3.346 to 3.494 ns; 9 pads added
+     - 7 min
+   * - ECO, functional rounds
+     - before them slow setup -0.600 ns (TNS -2.75 ns) and fast hold -0.041 ns; 46 and 1 nets buffered at their drivers, 944 cells added
+     - 38 min
+   * - ECO, shift round
+     - shift hold +0.012 ns at fast before it; 24 cells added
+     - 9 min
+   * - ECO timing check, final extraction
+     - func slow setup +0.077 ns, hold +0.057 ns at slow and +0.030 ns at fast; shift hold +0.030 ns at fast; PASS in both modes
+     - 4 min
+   * - fill, final extraction, GDS, views
+     - 84,492 cells, 1,910,647 um2, 55.16%; 207,599 fill cells
+     - 9 min
+
+The clock round padded 466 nodes' inputs where release 1.0 had padded 3,871 registers and nodes. The extracted spread before it, 0.624 ns, is as wide as release 1.0's 0.581 ns, so nets that extract slower than their estimate remain. The latest registers after the clock round sit under small gated nets (first_clk, the parser's assembly_clk, one channel-unit gate) whose new pads came out up to 0.09 ns slower than measured. The skew round padded only 9 nodes, because every early leaf lacked less than a pad.

@@ -10,7 +10,7 @@ The picture shows the routed layout of the release build (RTL 03f5c3a, commit bb
 
 ## Status
 
-The design is signed off. The RTL is frozen at commit 03f5c3a and the outline at 3073.14 x 2048.76 um. The release build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit bb880c8, with no step by hand, in 4 h 43 min (runs/full_pass_release.rst). Sign-off gave SIGNOFF PASS with 29 checks passed and nothing pending, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. `signoff run signoff/harmonium.toml --release` then gave SIGNOFF PASS with 30 checks passed on the same build. signoff/pending is empty. Every figure of that build, at every stage, equals the fourth full pass, the closing build (runs/full_pass_closing.rst). The figures below come from the release build and its sign-off run (runs/signoff.csv) unless stated.
+Release 1.0 (commit bb880c8) is signed off. The RTL is frozen at commit 03f5c3a and the outline at 3073.14 x 2048.76 um. The release build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit bb880c8, with no step by hand, in 4 h 43 min (runs/full_pass_release.rst). Sign-off gave SIGNOFF PASS with 29 checks passed and nothing pending, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. `signoff run signoff/harmonium.toml --release` then gave SIGNOFF PASS with 30 checks passed on the same build. signoff/pending was empty at that commit. Every figure of that build, at every stage, equals the fourth full pass, the closing build (runs/full_pass_closing.rst). The figures below come from the release build and its sign-off run (runs/signoff.csv) unless stated.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -32,7 +32,33 @@ The design is signed off. The RTL is frozen at commit 03f5c3a and the outline at
 | no banned cell in netlist and GDS | none (34 masters in the netlist, 37 cell definitions in the GDS) | check-final-cells, release build | met |
 | scan: 8 chains, shift through the final netlist | 8 chains of 1,888 or 1,889 flops, one lockup latch, 2,145 shift cycles | scan-shift, release build | met |
 
-Nothing is pending. The clock tree carries 8,952 balancing pads, 2,355 more than the third pass, because one long trunk net of the tree engine's gated clock comes out of extraction 0.33 ns slower than estimated and the ECO's clock rounds pad the rest of the tree to it; the clock network takes 49% of the power (runs/full_pass_closing.rst).
+In release 1.0 the clock tree carries 8,952 balancing pads, because the ECO's clock rounds padded the rest of the tree up to a few tree-engine nets that are routed round the tree memories and extract slower than estimated, and the tree stage padded early registers one by one. The clock network takes 68.47 mW, 49% of the power (runs/clock_tree_power.rst).
+
+Main holds the release 1.1 work, below, which is not signed off yet. signoff/pending lists the clock network and total power bounds at their release 1.0 figures and the two misses of the 1.1 trial build.
+
+## Release 1.1, in progress
+
+Release 1.1 rebuilds the clock trees on the frozen RTL to recover power, with every 1.0 target held. Its bounds are goals in signoff/harmonium.toml: the clock network at most 40 mW and the block at most 112 mW at typical on the workload. The tree builder now gives the leaves sg13g2_buf_4, no clock net passes a macro between its driver and a load where a node on the load's side can take it, registers that the builder hangs on branch nodes move to leaves, and early branches are delayed once at the highest node whose registers are all early, never register by register (doc/spec.rst, Floorplan; runs/clock_tree_power.rst).
+
+A trial build of commit ee25c85 (from this commit's own placement, with the ECO's last steps run by hand, so not a release build) met both power bounds and most other targets, and missed two:
+
+| Figure | Release 1.0 (bb880c8) | Trial of 1.1 (ee25c85) |
+|---|---|---|
+| tree buffers | 3,933: 3,808 buf_16, 125 buf_8 | 3,955: 2,757 buf_16, 1,073 buf_4, 125 buf_8 |
+| clock gates | 210 | 210 |
+| balancing pads (tree stage, ECO) | 8,952 (4,118, 4,834) | 1,309 (834, 475) |
+| mean register arrival, clk_core slow / fast (check-skew) | 3.309 / 1.479 ns | 3.456 / 1.526 ns |
+| mean register arrival, clk_pix slow / fast (check-skew) | 3.281 / 1.434 ns | 3.457 / 1.498 ns |
+| skew at the registers, clk_core slow / fast | 0.244 / 0.258 ns | 0.277 / 0.166 ns |
+| skew at the registers, clk_pix slow / fast | 0.149 / 0.087 ns | 0.146 / 0.062 ns |
+| clock network power, typical, workload | 68.47 mW | 36.52 mW |
+| total power | 139.21 mW | 106.92 mW |
+| hold buffers | 2,754 (1.24%) | 2,894 (1.37%) |
+| utilization | 56.81% | 55.16% |
+| clock pin slew, typical | 53 ps | 166 ps on four pixel FIFO registers, limit 150 ps (miss) |
+| capacitance | no pin over its limit | u_parser.assembly[66] Q at 325 fF, limit 300 fF (miss) |
+
+Both misses come from nets that are routed round a macro. A length repeater of the builder drove four pixel FIFO registers 800 um away across line_ram and row_ram, and the last functional ECO round left one configuration net rerouted round tree_ram1. Commit 83ce9a1 gives such far register groups a buffer beside them and lets the ECO's shift round buffer nets left over a limit, and commit 06a954d slows leaves that lack less than a pad with a smaller buffer in the skew round. Neither has been through a full build. Release 1.1 goes out from one clean `make signoff` of the commit that passes.
 
 ## Release 1.0
 
