@@ -123,7 +123,16 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 2.01
+   * - clock_tree_power, trial (LANES = 6)
+     - ee25c85 (RTL 03f5c3a)
+     - trial of release 1.1's clock trees, through sign-off; clocks and electrical failed on two nets routed round macros, clock network 36.52 mW, total 106.92 mW
+     - +0.250
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1.91
 
 The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last complete sign-off run, written by ``signoff run --record``.
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, clock_tree_power.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last recorded sign-off run, release 1.0's, written by ``signoff run --record``.

@@ -162,3 +162,17 @@ The build folder held the synthesis, floorplan and placement of this commit, equ
      - 9 min
 
 The clock round padded 466 nodes' inputs where release 1.0 had padded 3,871 registers and nodes. The extracted spread before it, 0.624 ns, is as wide as release 1.0's 0.581 ns, so nets that extract slower than their estimate remain. The latest registers after the clock round sit under small gated nets (first_clk, the parser's assembly_clk, one channel-unit gate) whose new pads came out up to 0.09 ns slower than measured. The skew round padded only 9 nodes, because every early leaf lacked less than a pad.
+
+The trial's clock nets were compared again, estimated on its tree-stage database and extracted on its routed one. Twelve nets still pass a macro between driver and load, against 24 in release 1.0, and they extract at a median of 1.51 times their estimate while the other 4,966 extract at 0.93 times theirs. The worst are four level-four nets of the tree engine's tree_clk, whose loads lie on both sides of tree_ram0 and tree_ram1 with no node of their level on the far side (up to 0.334 pF extracted for 0.119 pF estimated), and two clk_pix nets round line_ram and row_ram. These set the 0.624 ns extracted spread that the ECO's clock round corrects.
+
+Misses and changes since the trial
+----------------------------------
+
+Sign-off of the trial build failed two checks, and check-clock-slew failed in both modes:
+
+- clocks: 166.29 ps at typical on four clk_pix registers of the pixel FIFO synchronizer, limit 150 ps. They hung on a length repeater of the builder (max_length10712) 800 um south of them, across line_ram and row_ram, on a net that extracts at 0.209 pF. In release 1.0 each of them had a pad beside it, which the new balancing no longer puts at registers. The far-sink pass now also looks behind the builder's length repeaters and delay chains (commit 83ce9a1). On the tree stage it then moved 36 buffers to their far sinks and gave 54 far groups a buffer (34 and 49 before), the repeater moved beside the four registers, and the clk_core spread on legal places came out at 0.245 ns and clk_pix at 0.087 ns.
+- electrical: u_parser.assembly[66] Q at 325.3 fF at the slow corner, limit 300 fF. The second functional ECO round split that net and its new route goes round tree_ram1, and the shift round that follows did not look at limits. The shift round now buffers nets over a limit at their drivers as the functional rounds do (commit 83ce9a1). Run on the trial's 08_eco_2 database it buffered one net.
+
+The sign-off run, ``signoff run signoff/harmonium.toml -j 13`` without --record, ended with ``SIGNOFF FAIL harmonium (not signed off): 26 passed; failed: clocks, electrical, goals, record``. The goals check failed only because the pending rows of both power bounds had nothing left to hold, and the record check because runs/signoff.csv holds release 1.0 (power_mw 106.92 against 139.21, cell_area_um2 1.9106e+06 against 2.0127e+06). Every other check passed, among them slack (setup +0.250 ns, hold +0.060 ns), drc (4,372 s), power (clock network 36.52 mW, total 106.92 mW), ir, routing, antenna, lvs, check-skew (clk_core 0.277 ns at slow and 0.166 ns at fast, clk_scan the same), check-hold-buffers (2,894 buffers, 1.37%), check-outline (55.16%), check-final-cells and scan-shift.
+
+Commit 06a954d adds to the ECO's skew round a smaller buffer for each leaf that lacks less than a pad, within what it lacks and 0.13 ns of slew at the slow corner. On the trial's first ECO database, with the round's own estimate, it resized 640 of 881 such leaves and raised the earliest clk_core register from 3.287 to 3.300 ns. None of the three changes has been through a full build.

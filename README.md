@@ -34,13 +34,13 @@ Release 1.0 (commit bb880c8) is signed off. The RTL is frozen at commit 03f5c3a 
 
 In release 1.0 the clock tree carries 8,952 balancing pads, because the ECO's clock rounds padded the rest of the tree up to a few tree-engine nets that are routed round the tree memories and extract slower than estimated, and the tree stage padded early registers one by one. The clock network takes 68.47 mW, 49% of the power (runs/clock_tree_power.rst).
 
-Main holds the release 1.1 work, below, which is not signed off yet. signoff/pending lists the clock network and total power bounds at their release 1.0 figures and the two misses of the 1.1 trial build.
+Main holds the release 1.1 work, below, which is not signed off yet. signoff/pending lists the two misses of the 1.1 trial build and the record check, since runs/signoff.csv still holds release 1.0.
 
 ## Release 1.1, in progress
 
 Release 1.1 rebuilds the clock trees on the frozen RTL to recover power, with every 1.0 target held. Its bounds are goals in signoff/harmonium.toml: the clock network at most 40 mW and the block at most 112 mW at typical on the workload. The tree builder now gives the leaves sg13g2_buf_4, no clock net passes a macro between its driver and a load where a node on the load's side can take it, registers that the builder hangs on branch nodes move to leaves, and early branches are delayed once at the highest node whose registers are all early, never register by register (doc/spec.rst, Floorplan; runs/clock_tree_power.rst).
 
-A trial build of commit ee25c85 (from this commit's own placement, with the ECO's last steps run by hand, so not a release build) met both power bounds and most other targets, and missed two:
+A trial build of commit ee25c85 (from this commit's own placement, with the ECO's last steps run by hand, so not a release build) met both power bounds. Its sign-off run passed 26 checks, the goals among them, and failed clocks and electrical on the two misses below and record, whose figures are release 1.0's:
 
 | Figure | Release 1.0 (bb880c8) | Trial of 1.1 (ee25c85) |
 |---|---|---|
@@ -53,8 +53,11 @@ A trial build of commit ee25c85 (from this commit's own placement, with the ECO'
 | skew at the registers, clk_pix slow / fast | 0.149 / 0.087 ns | 0.146 / 0.062 ns |
 | clock network power, typical, workload | 68.47 mW | 36.52 mW |
 | total power | 139.21 mW | 106.92 mW |
+| setup slack, slow, 5% OCV | +0.289 ns | +0.250 ns |
+| hold slack | +0.059 ns | +0.060 ns |
 | hold buffers | 2,754 (1.24%) | 2,894 (1.37%) |
 | utilization | 56.81% | 55.16% |
+| wire length | 7.35 m | 7.20 m |
 | clock pin slew, typical | 53 ps | 166 ps on four pixel FIFO registers, limit 150 ps (miss) |
 | capacitance | no pin over its limit | u_parser.assembly[66] Q at 325 fF, limit 300 fF (miss) |
 
