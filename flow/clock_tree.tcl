@@ -83,7 +83,6 @@ proc plan_pads {clock target} {
         }
         set need($node) $lowest
     }
-    set ::size_trims {}
     distribute_pads $clock 0.0 $target
     return [llength $pads]
 }
@@ -102,19 +101,30 @@ proc pad_count {need} {
 }
 
 proc distribute_pads {node applied target} {
-    global children need pads input
+    global children sinks latency need pads input
     if {[info exists children($node)]} {
         foreach child $children($node) {
             lassign [pad_count [expr {$need($child) - $applied}]] count delay
             if {$count > 0} {
                 lappend pads [list $child $count]
-            } elseif {![info exists children($child)] && $need($child) - $applied >= $::size_trim_least} {
-                lappend ::size_trims [list $child [expr {$need($child) - $applied}]]
             }
             distribute_pads $child [expr {$applied + $delay}] $target
         }
+        if {$::pad_mixed_sinks && [info exists sinks($node)]} {
+            foreach pin $sinks($node) {
+                lassign [pad_count [expr {$target - $latency($pin) - $applied}]] count delay
+                if {$count > 0} {
+                    lappend pads [list $pin $count]
+                }
+            }
+        }
     }
 }
+
+# A node that drives registers beside a later tree buffer or far group can't
+# be padded for its registers alone. Where pad_mixed_sinks is set, each such
+# register that still lacks a pad gets its own.
+set pad_mixed_sinks 0
 
 # A chain of count pads in front of one pin, placed at its cell so that each
 # small buffer drives only a short wire.
@@ -136,48 +146,14 @@ proc apply_pads {} {
     set total 0
     foreach entry $::pads {
         lassign $entry name count
-        insert_pads $::input($name) $count
+        if {[info exists ::input($name)]} {
+            insert_pads $::input($name) $count
+        } else {
+            insert_pads [get_pins $name] $count
+        }
         incr total $count
     }
     return $total
-}
-
-# A leaf that lacks less than a pad can take a smaller buffer instead, as long
-# as the added delay stays within what it lacks and its edge within the slew
-# limit. Leaves are only found when size_trim_least is set.
-set size_trim_least 1e9
-set size_trims {}
-proc apply_size_trims {masters slew_limit} {
-    set count 0
-    foreach entry $::size_trims {
-        lassign $entry node allowed
-        set cell [get_cells $node]
-        set built [get_property $cell ref_name]
-        set index [lsearch -exact $masters $built]
-        if {$index < 0} {
-            continue
-        }
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-        set before [get_property $output arrival_max_rise]
-        set chosen $built
-        foreach master [lrange $masters [expr {$index + 1}] end] {
-            replace_cell $cell $master
-            set added [expr {[get_property $output arrival_max_rise] - $before}]
-            set slew [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
-            if {$added > $allowed || $slew > $slew_limit} {
-                break
-            }
-            set chosen $master
-        }
-        if {[get_property $cell ref_name] ne $chosen} {
-            replace_cell $cell $chosen
-        }
-        if {$chosen ne $built} {
-            incr count
-        }
-    }
-    return $count
 }
 
 proc register_spread {clock} {

@@ -59,19 +59,17 @@ global_route -start_incremental
 # Pads that serve only registers at or after the target are taken out, and
 # earlier branches are padded up to it. The target is the 99th percentile,
 # raised where a later register can't be brought within the tolerance of it.
-# A skew round that follows only delays the registers that lie more than
+# A skew round that follows only pads the registers that lie more than
 # clock_skew_goal before the latest one, with no overshoot, so that the bulk
-# of the tree stays where the clock round put it. A leaf that lacks less than a
-# pad is slowed by a smaller buffer.
+# of the tree stays where the clock round put it. It also pads a register on
+# its own where it shares its driver with a later branch.
 set clock_skew_goal 0.25
 if {$mode in {clock skew}} {
     source flow/clock_tree.tcl
     set log_prefix eco
     set pad_prefix clock_trim_pad
     set pad_overshoot [expr {$mode eq "clock" ? $clock_trim_overshoot : 0.0}]
-    if {$mode eq "skew"} {
-        set size_trim_least $clock_trim_least
-    }
+    set pad_mixed_sinks [expr {$mode eq "skew"}]
     foreach inst [$block getInsts] {
         if {[regexp {^clock_trim_pad_([0-9]+)$} [$inst getName] -> serial]} {
             set pad_serial [expr {max($pad_serial, $serial)}]
@@ -129,10 +127,6 @@ if {$mode in {clock skew}} {
             remove_pad $name
         }
         puts "eco: $clock $added pads added, [llength $trims] taken out"
-        if {$mode eq "skew"} {
-            set sized [apply_size_trims $clock_trim_masters $clock_trim_slew]
-            puts "eco: $clock $sized of [llength $size_trims] leaves slowed by a smaller buffer"
-        }
     }
 }
 

@@ -51,13 +51,6 @@ set balance_passes 3
 set clock_trim_tolerance 0.1
 set clock_trim_overshoot 0.05
 
-# In the skew round a leaf that lacks between clock_trim_least and a pad is
-# slowed by the next smaller buffer that keeps its edge within clock_trim_slew
-# at the slow corner, which also saves the pad's power.
-set clock_trim_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set clock_trim_least 0.03
-set clock_trim_slew 0.13
-
 # SRAM clock pins
 set sram_clock_lead 0.4
 set sram_clock_buffer sg13g2_buf_8
