@@ -132,7 +132,16 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 1.91
+   * - full_pass_release_1_1, candidate (LANES = 6)
+     - a6fdf3f (RTL 03f5c3a)
+     - one make signoff from an empty build folder; SIGNOFF PASS, check-skew failed at 0.317 ns (clk_core) and 0.330 ns (clk_scan); clock network 33.49 mW, total 103.86 mW
+     - +0.221
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1.87
 
 The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, clock_tree_power.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the last recorded sign-off run, release 1.0's, written by ``signoff run --record``.
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, clock_tree_power.rst, full_pass_release_1_1.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of release 1.0's recorded sign-off run, written by ``signoff run --record``. The candidate build's recorded figures were not committed, since that build is not a release.

@@ -176,3 +176,8 @@ Sign-off of the trial build failed two checks, and check-clock-slew failed in bo
 The sign-off run, ``signoff run signoff/harmonium.toml -j 13`` without --record, ended with ``SIGNOFF FAIL harmonium (not signed off): 26 passed; failed: clocks, electrical, goals, record``. The goals check failed only because the pending rows of both power bounds had nothing left to hold, and the record check because runs/signoff.csv holds release 1.0 (power_mw 106.92 against 139.21, cell_area_um2 1.9106e+06 against 2.0127e+06). Every other check passed, among them slack (setup +0.250 ns, hold +0.060 ns), drc (4,372 s), power (clock network 36.52 mW, total 106.92 mW), ir, routing, antenna, lvs, check-skew (clk_core 0.277 ns at slow and 0.166 ns at fast, clk_scan the same), check-hold-buffers (2,894 buffers, 1.37%), check-outline (55.16%), check-final-cells and scan-shift.
 
 Commit 06a954d adds to the ECO's skew round a smaller buffer for each leaf that lacks less than a pad, within what it lacks and 0.13 ns of slew at the slow corner. On the trial's first ECO database, with the round's own estimate, it resized 640 of 881 such leaves and raised the earliest clk_core register from 3.287 to 3.300 ns. None of the three changes has been through a full build.
+
+Candidate build of commit a6fdf3f
+---------------------------------
+
+The clean build of the flow with all three changes is recorded in full_pass_release_1_1.rst. Its far-group and shift-round changes removed both misses of the trial: sign-off passed, clocks and electrical among its checks, with the clock network at 33.49 mW and the block at 103.86 mW. The leaf resizing of commit 06a954d did not work as intended. A smaller leaf slows itself by what it lacks, but it also loads its parent less, so its sibling leaves arrive earlier, and the skew round had no pass after the resizing to see it. With one register beside a far-group buffer that no node could pad, check-skew read 0.317 ns on clk_core at slow. Commit 66d640d takes the resizing out and lets the skew round pad such a register on its own.

@@ -34,34 +34,35 @@ Release 1.0 (commit bb880c8) is signed off. The RTL is frozen at commit 03f5c3a 
 
 In release 1.0 the clock tree carries 8,952 balancing pads, because the ECO's clock rounds padded the rest of the tree up to a few tree-engine nets that are routed round the tree memories and extract slower than estimated, and the tree stage padded early registers one by one. The clock network takes 68.47 mW, 49% of the power (runs/clock_tree_power.rst).
 
-Main holds the release 1.1 work, below, which is not signed off yet. signoff/pending lists the two misses of the 1.1 trial build and the record check, since runs/signoff.csv still holds release 1.0.
+Main holds the release 1.1 work, below, which is not signed off yet. signoff/pending lists check-skew, which the release 1.1 candidate build missed.
 
 ## Release 1.1, in progress
 
 Release 1.1 rebuilds the clock trees on the frozen RTL to recover power, with every 1.0 target held. Its bounds are goals in signoff/harmonium.toml: the clock network at most 40 mW and the block at most 112 mW at typical on the workload. The tree builder now gives the leaves sg13g2_buf_4, no clock net passes a macro between its driver and a load where a node on the load's side can take it, registers that the builder hangs on branch nodes move to leaves, and early branches are delayed once at the highest node whose registers are all early, never register by register (doc/spec.rst, Floorplan; runs/clock_tree_power.rst).
 
-A trial build of commit ee25c85 (from this commit's own placement, with the ECO's last steps run by hand, so not a release build) met both power bounds. Its sign-off run passed 26 checks, the goals among them, and failed clocks and electrical on the two misses below and record, whose figures are release 1.0's:
+The release 1.1 candidate build ran one `make signoff THREADS=12` of commit a6fdf3f from an empty build folder on a clean clone in 4 h 5 min. The clone was made at 26b3bbf and moved to a6fdf3f, whose only change is the pending list, while synthesis ran (runs/full_pass_release_1_1.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, both power goals among them, and every own check passed but check-skew, which read 0.317 ns on clk_core and 0.330 ns on clk_scan at slow against 0.300 ns. It is therefore not release 1.1, and runs/signoff.csv still holds release 1.0. The ECO's skew round had made 1,329 leaf buffers smaller, which sped up their parent nets and moved 35 filter-bank registers about 70 ps early, and it could not pad one tree-engine register that shares its leaf with a later far-group buffer. Commit 66d640d takes the resizing out and pads such a register on its own. It leaves the tree stage as it was, and it has not been through a full build.
 
-| Figure | Release 1.0 (bb880c8) | Trial of 1.1 (ee25c85) |
+| Figure | Release 1.0 (bb880c8) | 1.1 candidate (a6fdf3f) |
 |---|---|---|
-| tree buffers | 3,933: 3,808 buf_16, 125 buf_8 | 3,955: 2,757 buf_16, 1,073 buf_4, 125 buf_8 |
+| tree buffers | 3,933: 3,808 buf_16, 125 buf_8 | 3,960: 1,631 buf_16, 439 buf_8, 1,117 buf_4, 773 buf_2 |
 | clock gates | 210 | 210 |
-| balancing pads (tree stage, ECO) | 8,952 (4,118, 4,834) | 1,309 (834, 475) |
-| mean register arrival, clk_core slow / fast (check-skew) | 3.309 / 1.479 ns | 3.456 / 1.526 ns |
-| mean register arrival, clk_pix slow / fast (check-skew) | 3.281 / 1.434 ns | 3.457 / 1.498 ns |
-| skew at the registers, clk_core slow / fast | 0.244 / 0.258 ns | 0.277 / 0.166 ns |
-| skew at the registers, clk_pix slow / fast | 0.149 / 0.087 ns | 0.146 / 0.062 ns |
-| clock network power, typical, workload | 68.47 mW | 36.52 mW |
-| total power | 139.21 mW | 106.92 mW |
-| setup slack, slow, 5% OCV | +0.289 ns | +0.250 ns |
-| hold slack | +0.059 ns | +0.060 ns |
-| hold buffers | 2,754 (1.24%) | 2,894 (1.37%) |
-| utilization | 56.81% | 55.16% |
-| wire length | 7.35 m | 7.20 m |
-| clock pin slew, typical | 53 ps | 166 ps on four pixel FIFO registers, limit 150 ps (miss) |
-| capacitance | no pin over its limit | u_parser.assembly[66] Q at 325 fF, limit 300 fF (miss) |
+| balancing pads (tree stage, ECO) | 8,952 (4,118, 4,834) | 1,230 (837, 393) |
+| mean register arrival, clk_core slow / fast (check-skew) | 3.309 / 1.479 ns | 3.411 / 1.504 ns |
+| mean register arrival, clk_pix slow / fast (check-skew) | 3.281 / 1.434 ns | 3.350 / 1.450 ns |
+| skew at the registers, clk_core slow / fast | 0.244 / 0.258 ns | 0.317 (miss) / 0.181 ns |
+| skew at the registers, clk_pix slow / fast | 0.149 / 0.087 ns | 0.266 / 0.128 ns |
+| skew at the registers, clk_scan slow / fast | 0.244 / 0.271 ns | 0.330 (miss) / 0.181 ns |
+| clock network power, typical, workload | 68.47 mW | 33.49 mW |
+| total power | 139.21 mW | 103.86 mW |
+| setup slack, slow, 5% OCV | +0.289 ns | +0.221 ns |
+| hold slack | +0.059 ns | +0.055 ns |
+| hold buffers | 2,754 (1.24%) | 2,802 (1.36%) |
+| clock pin slew, typical | 53 ps | 89 ps |
+| utilization | 56.81% | 54.56% |
+| wire length | 7.35 m | 7.21 m |
+| build time, `make signoff` | 4 h 43 min | 4 h 5 min |
 
-Both misses come from nets that are routed round a macro. A length repeater of the builder drove four pixel FIFO registers 800 um away across line_ram and row_ram, and the last functional ECO round left one configuration net rerouted round tree_ram1. Commit 83ce9a1 gives such far register groups a buffer beside them and lets the ECO's shift round buffer nets left over a limit, and commit 06a954d slows leaves that lack less than a pad with a smaller buffer in the skew round. Neither has been through a full build. Release 1.1 goes out from one clean `make signoff` of the commit that passes.
+The candidate's 773 buf_2 and most of its buf_8 tree buffers are the leaves that the skew round made smaller. Without them the trial build of commit ee25c85 had 36.52 mW in the clock network and 106.92 mW in all (runs/clock_tree_power.rst), both within the bounds.
 
 ## Release 1.0
 
