@@ -110,21 +110,22 @@ proc distribute_pads {node applied target} {
             }
             distribute_pads $child [expr {$applied + $delay}] $target
         }
-        if {$::pad_mixed_sinks && [info exists sinks($node)]} {
-            foreach pin $sinks($node) {
-                lassign [pad_count [expr {$target - $latency($pin) - $applied}]] count delay
-                if {$count > 0} {
-                    lappend pads [list $pin $count]
-                }
+    }
+    if {$::pad_single_registers && [info exists sinks($node)]} {
+        foreach pin $sinks($node) {
+            lassign [pad_count [expr {$target - $latency($pin) - $applied}]] count delay
+            if {$count > 0} {
+                lappend pads [list $pin $count]
             }
         }
     }
 }
 
-# A node that drives registers beside a later tree buffer or far group can't
-# be padded for its registers alone. Where pad_mixed_sinks is set, each such
-# register that still lacks a pad gets its own.
-set pad_mixed_sinks 0
+# A node falls short for one of its registers when it also drives a later tree
+# buffer, far group or SRAM, or when its registers spread by more than a pad.
+# Where pad_single_registers is set, a register that still lacks a pad after
+# its nodes' pads gets its own.
+set pad_single_registers 0
 
 # A chain of count pads in front of one pin, placed at its cell so that each
 # small buffer drives only a short wire.

@@ -62,14 +62,17 @@ global_route -start_incremental
 # A skew round that follows only pads the registers that lie more than
 # clock_skew_goal before the latest one, with no overshoot, so that the bulk
 # of the tree stays where the clock round put it. It also pads a register on
-# its own where it shares its driver with a later branch.
-set clock_skew_goal 0.25
+# its own where its nodes could not. The goal leaves 0.1 ns of the 0.3 ns
+# limit for what rerouting and the functional rounds move, and a second skew
+# round takes up what the first one's rerouting moved.
+set clock_skew_goal 0.20
+set skew_passes 4
 if {$mode in {clock skew}} {
     source flow/clock_tree.tcl
     set log_prefix eco
     set pad_prefix clock_trim_pad
     set pad_overshoot [expr {$mode eq "clock" ? $clock_trim_overshoot : 0.0}]
-    set pad_mixed_sinks [expr {$mode eq "skew"}]
+    set pad_single_registers [expr {$mode eq "skew"}]
     foreach inst [$block getInsts] {
         if {[regexp {^clock_trim_pad_([0-9]+)$} [$inst getName] -> serial]} {
             set pad_serial [expr {max($pad_serial, $serial)}]
@@ -110,9 +113,20 @@ if {$mode in {clock skew}} {
     foreach clock {clk_core clk_pix} {
         if {$mode eq "clock"} {
             plan_clock $clock $target
-        } else {
+            plan_pads $clock $target
+            set added [apply_pads]
+            foreach name $trims {
+                remove_pad $name
+            }
+            puts "eco: $clock $added pads added, [llength $trims] taken out"
+            continue
+        }
+
+        # A pad loads its parent less than the tree buffer or register behind
+        # it, so the siblings of a padded branch arrive earlier. The skew round
+        # therefore plans again on the padded tree until nothing lacks a pad.
+        for {set pass 1} {$pass <= $skew_passes} {incr pass} {
             read_tree $clock
-            set trims {}
             foreach node [array names sinks] {
                 foreach pin $sinks($node) {
                     if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq $sram_master} {
@@ -120,13 +134,13 @@ if {$mode in {clock skew}} {
                     }
                 }
             }
+            plan_pads $clock $target
+            set added [apply_pads]
+            puts "eco: $clock pass $pass, $added pads added"
+            if {$added == 0} {
+                break
+            }
         }
-        plan_pads $clock $target
-        set added [apply_pads]
-        foreach name $trims {
-            remove_pad $name
-        }
-        puts "eco: $clock $added pads added, [llength $trims] taken out"
     }
 }
 

@@ -180,4 +180,4 @@ Commit 06a954d adds to the ECO's skew round a smaller buffer for each leaf that 
 Candidate build of commit a6fdf3f
 ---------------------------------
 
-The clean build of the flow with all three changes is recorded in full_pass_release_1_1.rst. Its far-group and shift-round changes removed both misses of the trial: sign-off passed, clocks and electrical among its checks, with the clock network at 33.49 mW and the block at 103.86 mW. The leaf resizing of commit 06a954d did not work as intended. A smaller leaf slows itself by what it lacks, but it also loads its parent less, so its sibling leaves arrive earlier, and the skew round had no pass after the resizing to see it. With one register beside a far-group buffer that no node could pad, check-skew read 0.317 ns on clk_core at slow. Commit 66d640d takes the resizing out and lets the skew round pad such a register on its own.
+The clean build of the flow with all three changes is recorded in full_pass_release_1_1.rst. Its far-group and shift-round changes removed both misses of the trial: sign-off passed, clocks and electrical among its checks, with the clock network at 33.49 mW and the block at 103.86 mW. The leaf resizing of commit 06a954d did not work as intended. A smaller leaf slows itself by what it lacks, but it also loads its parent less, so its sibling leaves arrive earlier, and the skew round had no pass after the resizing to see it. With one register beside a far-group buffer that no node could pad, check-skew read 0.317 ns on clk_core at slow. Commit 66d640d takes the resizing out and lets the skew round pad such a register on its own. Pads have the same effect as the smaller leaves, since a pad's input loads the parent less than a tree buffer's, so the skew round now plans again on its padded tree until nothing lacks a pad, and runs twice (full_pass_release_1_1.rst, ECO trials).

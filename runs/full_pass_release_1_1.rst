@@ -95,6 +95,34 @@ The second cause was the skew round's smaller leaf buffers (commit 06a954d). It 
 
 Commit 66d640d makes both changes. The tree stage is unchanged by it, so a build of it repeats this one up to detailed routing.
 
+ECO trials on this build
+------------------------
+
+The ECO stage was then run again by hand on a copy of this build, outside make and at eight or twelve threads, to try the skew round before a full build. The clock round, repeated from 08_detail_route, gave exactly this build's figures (374 and 2 pads added, 12 and 1 taken out), so the later trials start from its database. check-skew's script timed each result in shift mode at slow, where clk_scan spans both trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew round
+     - pads
+     - clk_scan at slow after it (check-skew)
+   * - this build (06a954d), goal 0.25 ns, leaves made smaller
+     - 17, and 1,329 leaves resized
+     - 0.330 ns on the final layout
+   * - 66d640d, goal 0.25 ns, registers beside a later branch padded
+     - 19
+     - 0.322 ns (entry[3].addr[8] at 3.263 ns)
+   * - goal 0.20 ns, any register that still lacks a pad padded, two skew rounds
+     - 181, then 225
+     - 0.316 ns (port[4].read_data[15] at 3.269 ns)
+   * - as above, each round planning again on its padded tree until nothing lacks a pad
+     - 181, 69, 5; then 172, 88, 16
+     - 0.227 ns (3.358 to 3.585 ns), and 0.145 ns at fast: PASS
+
+The second trial showed a further cause. entry[3].addr[8] sat at 3.306 ns before the round, 1 ps short of a whole pad, and at 3.263 ns after it, untouched. A pad loads its parent with 2.5 fF where the tree buffer behind it loaded it with up to 15.9 fF (sg13g2_buf_16), so every branch that gets a pad speeds up its unpadded siblings, as the smaller leaves of this build did. The skew round planned its pads once, on the tree before them, and did not see it. The round now plans again on the padded tree, which the timer reads with the new loads at once, and converged in three passes. After the first such round the ECO read clk_core at 3.338 to 3.557 ns and clk_pix at 3.388 to 3.585 ns, a spread of 0.247 ns against the goal of 0.20 ns, so rerouting the padded nets still moved some registers by about 0.05 ns, which the second skew round takes up.
+
+The last trial's functional and shift rounds had not ended when this record was written. Its final skew, its timing and the clock power with about 1,730 pads (1,230 in this build) are therefore not known, and only a full build decides them. In this build the functional rounds moved some registers by up to 0.026 ns, which the 0.073 ns left after the skew rounds covers if they do the same.
+
 Clock tree against release 1.0
 ------------------------------
 
