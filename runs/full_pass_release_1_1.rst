@@ -121,7 +121,7 @@ The ECO stage was then run again by hand on a copy of this build, outside make a
 
 The second trial showed a further cause. entry[3].addr[8] sat at 3.306 ns before the round, 1 ps short of a whole pad, and at 3.263 ns after it, untouched. A pad loads its parent with 2.5 fF where the tree buffer behind it loaded it with up to 15.9 fF (sg13g2_buf_16), so every branch that gets a pad speeds up its unpadded siblings, as the smaller leaves of this build did. The skew round planned its pads once, on the tree before them, and did not see it. The round now plans again on the padded tree, which the timer reads with the new loads at once, and converged in three passes. After the first such round the ECO read clk_core at 3.338 to 3.557 ns and clk_pix at 3.388 to 3.585 ns, a spread of 0.247 ns against the goal of 0.20 ns, so rerouting the padded nets still moved some registers by about 0.05 ns, which the second skew round takes up.
 
-The last trial's functional and shift rounds had not ended when this record was written. Its final skew, its timing and the clock power with about 1,730 pads (1,230 in this build) are therefore not known, and only a full build decides them. In this build the functional rounds moved some registers by up to 0.026 ns, which the 0.073 ns left after the skew rounds covers if they do the same.
+After the first functional round of the last trial (57 nets buffered, 773 cells added) check-skew read 0.243 ns at slow (3.327 to 3.570 ns) and 0.161 ns at fast, still within the limit. Its second functional round, its shift round and the ECO timing check had not ended when this record was written. Its final timing and the clock power with about 1,730 pads (1,230 in this build) are therefore not known, and only a full build decides them.
 
 Clock tree against release 1.0
 ------------------------------

@@ -40,7 +40,7 @@ Main holds the release 1.1 work, below, which is not signed off yet. signoff/pen
 
 Release 1.1 rebuilds the clock trees on the frozen RTL to recover power, with every 1.0 target held. Its bounds are goals in signoff/harmonium.toml: the clock network at most 40 mW and the block at most 112 mW at typical on the workload. The tree builder now gives the leaves sg13g2_buf_4, no clock net passes a macro between its driver and a load where a node on the load's side can take it, registers that the builder hangs on branch nodes move to leaves, and early branches are delayed once at the highest node whose registers are all early, never register by register (doc/spec.rst, Floorplan; runs/clock_tree_power.rst).
 
-The release 1.1 candidate build ran one `make signoff THREADS=12` of commit a6fdf3f from an empty build folder on a clean clone in 4 h 5 min. The clone was made at 26b3bbf and moved to a6fdf3f, whose only change is the pending list, while synthesis ran (runs/full_pass_release_1_1.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, both power goals among them, and every own check passed but check-skew, which read 0.317 ns on clk_core and 0.330 ns on clk_scan at slow against 0.300 ns. It is therefore not release 1.1, and runs/signoff.csv still holds release 1.0. The ECO's skew round had made 1,329 leaf buffers smaller, which sped up their parent nets and moved 35 filter-bank registers about 70 ps early, and it could not pad one tree-engine register that shares its leaf with a later far-group buffer. Commit 66d640d takes the resizing out and pads such a register on its own. The ECO was then tried again by hand on a copy of the candidate build (runs/full_pass_release_1_1.rst, ECO trials). Padding one branch speeds up its unpadded siblings, because a pad loads the parent far less than the tree buffer behind it, so the skew round now plans again on its padded tree until nothing lacks a pad, aims at 0.20 ns and runs twice. After the two skew rounds check-skew read 0.227 ns at slow and 0.145 ns at fast on clk_scan, with about 1,730 pads in all. The tree stage is unchanged, and the whole flow has not been through a full build since.
+The release 1.1 candidate build ran one `make signoff THREADS=12` of commit a6fdf3f from an empty build folder on a clean clone in 4 h 5 min. The clone was made at 26b3bbf and moved to a6fdf3f, whose only change is the pending list, while synthesis ran (runs/full_pass_release_1_1.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, both power goals among them, and every own check passed but check-skew, which read 0.317 ns on clk_core and 0.330 ns on clk_scan at slow against 0.300 ns. It is therefore not release 1.1, and runs/signoff.csv still holds release 1.0. The ECO's skew round had made 1,329 leaf buffers smaller, which sped up their parent nets and moved 35 filter-bank registers about 70 ps early, and it could not pad one tree-engine register that shares its leaf with a later far-group buffer. Commit 66d640d takes the resizing out and pads such a register on its own. The ECO was then tried again by hand on a copy of the candidate build (runs/full_pass_release_1_1.rst, ECO trials). Padding one branch speeds up its unpadded siblings, because a pad loads the parent far less than the tree buffer behind it, so the skew round now plans again on its padded tree until nothing lacks a pad, aims at 0.20 ns and runs twice. After the two skew rounds check-skew read 0.227 ns at slow and 0.145 ns at fast on clk_scan, with about 1,730 pads in all, and 0.243 ns and 0.161 ns after the first functional round. The rest of that ECO was not waited for. The tree stage is unchanged, and the whole flow has not been through a full build since.
 
 | Figure | Release 1.0 (bb880c8) | 1.1 candidate (a6fdf3f) |
 |---|---|---|
