@@ -32,12 +32,13 @@ module det_queue (
     wire store_empty = ~stored[0];
     wire full = out_valid & stored[STORE-1];
 
-    // engine first
-    assign er_ready = ~full;
-    assign pr_ready = ~full & ~er_valid;
+    // Parser first. The parser offers a record only once every earlier level has its closing record
+    // in the queue, so any engine record that waits behind it belongs to a later level.
+    assign pr_ready = ~full;
+    assign er_ready = ~full & ~pr_valid;
 
     wire        push = (er_valid | pr_valid) & ~full;
-    wire [47:0] push_data = er_valid ? er_data : pr_data;
+    wire [47:0] push_data = pr_valid ? pr_data : er_data;
     wire        take_push = ~out_valid & store_empty & push;
     wire        store_push = push & ~take_push;
     wire        take_stored = ~store_empty & (~out_valid | det_ready);
