@@ -218,15 +218,15 @@ Both resets are active low. Each asserts asynchronously and is released through 
 ============  ========  ===================================  ================================================================
 Reset         Domain    Minimum low time                     Effect of this reset alone
 ============  ========  ===================================  ================================================================
-rst_core_n    clk_core  8 clk_pix periods (108 ns), both      Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid is low from the first clk_core edge of the reset, and pix_ready from the second or third clk_pix edge of the reset until the core has left reset. No record is sent.
+rst_core_n    clk_core  8 clk_pix periods (108 ns), both      Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied, and no record is sent.
                         clocks running
-rst_pix_n     clk_pix   8 clk_pix periods (108 ns), both      The pixel side of the FIFO is reset and the FIFO is emptied, so words that the core had not read are lost. pix_ready is low. The core stays configured, closes an open level and an open configuration packet as cut, and then sends one pixel-reset record.
+rst_pix_n     clk_pix   8 clk_pix periods (108 ns), both      The pixel side of the FIFO is reset and the FIFO is emptied, so words that the core had not read are lost. The core stays configured, closes an open level and an open configuration packet as cut, and then sends one pixel-reset record.
                         clocks running
 ============  ========  ===================================  ================================================================
 
 The edges at which the ports close and open again, and the records, are given in the Harmonium-PDET interface, section Resets.
 
-At power-up both clocks must run, and test_mode and scan_en must be low, before the resets rise. Both resets are asserted together, held low for at least 108 ns and released together. This is the sequence that the testbench and the four-state reset simulation (``make xsim``) apply. With both resets low the block behaves as after rst_core_n alone and sends no pixel-reset record. The core leaves reset at the second clk_core edge after rst_core_n rises, and pix_ready is high after the fifth clk_pix edge that follows the rise of rst_pix_n, or later while the core is still in reset. The block is then unconfigured, and it closes every level with a level-error record until it is configured (Harmonium-PDET interface, section Configuration rules).
+At power-up both clocks must run, and test_mode and scan_en must be low, before the resets rise. Both resets are asserted together, held low for at least 108 ns and released together. This is the sequence that the testbench and the four-state reset simulation (``make xsim``) apply. With both resets low the block behaves as after rst_core_n alone and sends no pixel-reset record. The block is then unconfigured, and it closes every level with a level-error record until it is configured (Harmonium-PDET interface, section Configuration rules).
 
 SRAMs
 -----

@@ -39,14 +39,14 @@ A reset must be held low for at least 8 periods of clk_pix (108 ns), with both c
 ============================  =====================================================================
 Event                         Outcome
 ============================  =====================================================================
-rst_core_n low                Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid is low from the first clk_core edge of the reset, and pix_ready is low from the second or third clk_pix edge of the reset until the core has left reset. The core leaves reset at the second clk_core edge after rst_core_n rises, and pix_ready is high after the third clk_pix edge that follows. No record is sent for the reset.
+rst_core_n low                Every core unit returns to idle and the block becomes unconfigured. The pixel FIFO is emptied. det_valid falls when rst_core_n falls, so no record is sent during a core reset, and pix_ready is low from the second or third clk_pix edge of the reset. The core leaves reset at the second clk_core edge after rst_core_n rises, and pix_ready stays low until the third clk_pix edge that follows and is high after it. No record is sent for the reset.
 rst_pix_n low                 The pixel side of the FIFO is reset and the FIFO is emptied. pix_ready is low. Words in the FIFO that the core had not read are lost. The core stays configured. It closes the open level as a cut level, ends an open configuration packet as a cut packet, and then sends one pixel-reset record.
 both low                      As rst_core_n alone. No pixel-reset record is sent.
 ============================  =====================================================================
 
-pix_ready is high after the fifth clk_pix edge that follows the rise of rst_pix_n, or later if the core is still in reset, so the first word can be transferred on the sixth edge. A pixel reset that starts less than 100 ns after a core reset ends, or while the core has not yet seen the end of an earlier pixel reset, gives no pixel-reset record of its own. det_ready is ignored while the core is in reset.
+pix_ready is high after the fifth clk_pix edge that follows the rise of rst_pix_n, or later if the core is still in reset, so the first word can be transferred on the sixth edge. A pixel reset that starts before the third clk_core edge after rst_core_n rises, or while the core has not yet seen the end of an earlier pixel reset, gives no pixel-reset record of its own. det_ready is ignored while the core is in reset.
 
-A word has arrived at the core when the core has read it from the pixel FIFO. A configuration header that the core holds while earlier levels close has arrived, so a pixel reset during that wait cuts its packet. The counts of a level and of a configuration packet, and every error rule below, count arrived words only. Words that a pixel reset discards from the FIFO have not arrived. To predict the records exactly, a user pauses the stream for at least 2 us before a pixel reset, so that the FIFO has drained. The FIFO can only fail to drain while the core holds the stream back (a full feature store, a full detection queue or a configuration packet waiting for levels to close).
+A word has arrived at the core when the core has read it from the pixel FIFO. A configuration header that the core holds while earlier levels close has arrived, and so has the word behind it. When the levels have closed the header is checked, and the pixel reset then ends its packet. A rejected header changes nothing, and an accepted packet that still lacks data words is cut. The counts of a level and of a configuration packet, and every error rule below, count arrived words only. Words that a pixel reset discards from the FIFO have not arrived. To predict the records exactly, a user pauses the stream for at least 2 us before a pixel reset, so that the FIFO has drained. The FIFO can only fail to drain while the core holds the stream back (more than two levels open, a full feature store, a full detection queue, a configuration packet waiting for levels to close, or a pixel-reset record waiting for levels to close).
 
 Pixel stream
 ------------
@@ -109,7 +109,7 @@ Configuration rules
 
 The core holds a configuration header, with pix_ready falling as the FIFO fills, until every earlier level has its closing record in the detection queue. It then checks the header. A rejected header gives one configuration-error record, and the data words of its packet (count entries of its target, fewer if another word type or a pixel reset comes first) are dropped without further records. An accepted packet writes each entry as its last word arrives.
 
-A packet that ends before its count of data words, whatever the cause (a pixel word, a level header, another configuration header or a pixel reset), is cut. A cut packet gives one configuration-error record and leaves the block unconfigured. The entries written before the cut stay written.
+A packet that ends before its count of data words, whatever the cause (a pixel word, a level header, another configuration header or a pixel reset), is cut. A cut packet gives one configuration-error record and leaves the block unconfigured. The entries written before the cut stay written. The word that cuts a level or a packet then takes effect as itself.
 
 The block is configured when all three of the following hold. Each is cleared by a core reset and by any cut packet, and set by a complete packet of the kind given.
 
@@ -160,7 +160,8 @@ Record order
 ------------
 
 * Every detection of a level precedes that level's closing record (end of level or level error). The order of detections within a level is free.
-* Closing records are in level order.
+* Every record of a level follows the closing records of the levels before it.
 * Configuration-error records and pixel-reset records follow the closing records of every level before them in the pixel stream.
-* Stray-word records are in the order of the words that caused them. Their order relative to detections and closing records of levels that are still being scored is free.
+* Configuration-error and pixel-reset records, and the level-error records that the parser makes, precede every record of the levels after them in the pixel stream.
+* Stray-word records are in the order of the words that caused them, and their order against all other records is free.
 * When det_ready is low, the block holds the stream back. No record is ever dropped.
