@@ -177,9 +177,34 @@ equivalence:
 hang-check:
 	tests/mutant.sh --expect "no closing record within" tests/mutants/level_stall.patch test=workload
 
+# queue_order at LANES = 10. The bench reads its case files from tests/cases under its working
+# folder, so a copy of the bench's files in the build folder holds the RTL at 10 lanes and the
+# case files written for them, and the bench scripts run in that copy.
+LANES10 := $(or $(TESTS_BUILD),build/tests)/lanes10
+
+.PHONY: lanes10 bench-lanes10 order-check
+lanes10:
+	rm -rf $(LANES10)
+	mkdir -p $(LANES10)/tests
+	cp -r rtl tb design.json $(LANES10)
+	cp -r tests/bench.sh tests/mutant.sh tests/mutants $(LANES10)/tests
+	sed -i -E 's/(parameter LANES = )[0-9]+/\110/' $(LANES10)/rtl/harmonium.v
+	grep -q "parameter LANES = 10$$" $(LANES10)/rtl/harmonium.v
+	python3 tests/gen_cases.py --lanes 10 --out $(LANES10)/tests/cases queue_order
+
+bench-lanes10: lanes10
+	cd $(LANES10) && tests/bench.sh --out build/bench test=queue_order
+
+# The order rule for parser records must be seen to fail: with the tree engine served first again,
+# queue_order must fail on that rule at 6 and at 10 lanes.
+order-check: lanes10
+	tests/mutant.sh --expect "ahead of entry" tests/mutants/parser_after_engine.patch test=queue_order
+	cd $(LANES10) && TESTS_BUILD=build tests/mutant.sh --expect "ahead of entry" tests/mutants/parser_after_engine.patch test=queue_order
+
 # the landing checks
 ci: model
 	signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) bench-lanes10
 	$(MAKE) xsim
 	$(MAKE) ci-flow
 	$(MAKE) early

@@ -73,7 +73,8 @@
       "+test=reset_sweep",
       "+test=reset_sweep +seed=2",
       "+test=malformed",
-      "+test=conflicts"
+      "+test=conflicts",
+      "+test=queue_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -128,6 +128,8 @@ module harmonium_tb;
     int head;
     int parser_head;
     int optional_low;
+    int ordered_head;
+    int accepted_index;
 
     // hang bounds of the closing records still to come, in the model's order
     int  bounds [$];
@@ -230,10 +232,15 @@ module harmonium_tb;
                    || (expected[parser_head][51:48] != PARSER_ORDERED && expected[parser_head][51:48] != PARSER_FREE))) begin
             parser_head++;
         end
+        while (ordered_head < expected_count
+               && (matched[ordered_head] || expected[ordered_head][51:48] != PARSER_ORDERED)) begin
+            ordered_head++;
+        end
     endfunction
 
     function automatic void accept(int index, logic [47:0] record);
         matched[index] = 1'b1;
+        accepted_index = index;
         records_taken++;
         progress++;
         if (record[47:45] == 3'd0) begin
@@ -342,6 +349,14 @@ module harmonium_tb;
             fail($sformatf("got %s while %s is missing", decode(record), describe(head)));
         end
         fail($sformatf("got %s, expected %s", decode(record), describe(head)));
+    endtask
+
+    // Detections are matched past outstanding records, so without this a detection of a later level
+    // could pass a parser record of class 2 unnoticed.
+    task automatic check_order(logic [47:0] record);
+        if (ordered_head < accepted_index) begin
+            fail($sformatf("got %s ahead of %s", decode(record), describe(ordered_head)));
+        end
     endtask
 
     // a core reset loses whatever the queue held, so the records before it are settled here
@@ -489,6 +504,7 @@ module harmonium_tb;
                 if (det_valid_sampled && det_ready_sampled) begin
                     check_busy(det_data_sampled);
                     take_record(det_data_sampled);
+                    check_order(det_data_sampled);
                 end
                 if (bounds.size() > 0 && det_ready_sampled) begin
                     bound_cycles++;
@@ -744,6 +760,8 @@ module harmonium_tb;
         head = 0;
         parser_head = 0;
         optional_low = 0;
+        ordered_head = 0;
+        accepted_index = 0;
         bound_cycles = 0;
         bounds_early = 0;
         bound_share = 0.0;

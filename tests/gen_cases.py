@@ -76,6 +76,9 @@ READY_LOW = 4
 
 NO_CASCADE = -(1 << 18)
 
+# the detection queue's output register and stored records
+QUEUE_PLACES = 16
+
 # Hang bound of a level, in clk_core cycles with det_ready high. The bench counts them from the end
 # of the operation that sent the level's last word, or from the previous closing record if that
 # arrives later, and fails when the level's closing record has not arrived by then.
@@ -1195,6 +1198,41 @@ def run_conflicts(lanes):
     return s
 
 
+def run_queue_order(lanes):
+    s = Stimulus("queue_order", lanes, 10)
+    s.limits(20000)
+    events = ["header 481 pixels wide", "configuration header of target 3", "pixel reset after a pause of 62 us"]
+
+    # The 15 detections and the closing record of level 0 fill the output register and the 15
+    # stored places of the detection queue, so the parser's record of the next word waits for room
+    # while level 2 is scored behind it. Every window passes, so level 2 gives 1 or 9 detections.
+    for index, (event, width) in enumerate((event, width) for event in events for width in (32, 64)):
+        trees = 2 + index % 5
+        rng = random.Random(100 + index)
+        classifier = hm.Classifier(random_filters(rng), random_trees(rng, trees))
+        s.label(f"level 0 fills the detection queue with det_ready low, then a {event} and a {width}x64 level 2, {trees} trees")
+        s.configure(classifier)
+        s.ready(READY_LOW)
+        before = len(s.expected)
+        s.level(0, 88, 64)
+        if len(s.expected) - before != QUEUE_PLACES:
+            raise ValueError(f"{s.name}: level 0 gives {len(s.expected) - before} records, not one for each place of the queue")
+        if event == events[0]:
+            s.word(hm.level_header(1, 481, 64))
+        elif event == events[1]:
+            s.word(hm.config_header(3, 0, 1))
+        else:
+            # the FIFO drains in the first 2 us and level 0 closes in the rest
+            s.pause(2)
+            s.pause(60)
+            s.pixel_reset()
+        s.level(2, width, 64)
+        s.pause(250)
+        s.ready(READY_HIGH)
+        s.drain()
+    return s
+
+
 RUNS = {
     "workload": run_workload,
     "pyramid": run_pyramid,
@@ -1205,6 +1243,7 @@ RUNS = {
     "reset_sweep": run_reset_sweep,
     "malformed": run_malformed,
     "conflicts": run_conflicts,
+    "queue_order": run_queue_order,
 }
 
 
@@ -1220,12 +1259,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench's stimulus and expected records from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--lanes", type=int, help="lanes of the design (default: the LANES parameter of rtl/harmonium.v)")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder that receives the case folders (default: tests/cases)")
     arguments = parser.parse_args()
     if arguments.lanes is None:
         arguments.lanes = design_lanes()
     for name in arguments.runs or RUNS:
         stimulus = RUNS[name](arguments.lanes)
-        print(stimulus.finish(CASES / name))
+        print(stimulus.finish(arguments.out / name))
 
 
 if __name__ == "__main__":
