@@ -58,6 +58,38 @@ The largest share of a bound that a closing record used on the frozen RTL, as pr
 
 The bound adds one stimulus operation for each closing record and no simulated time. The "before" column ran the bench of the previous commit from an exported copy of tb/ and tests/ on the same patched RTL. The other ``pixel_rate`` levels 480 pixels wide also stall under the patch, where the run then fails first on the pixel-rate check, so the target runs the workload alone.
 
+Parser records behind a full detection queue
+--------------------------------------------
+
+A level-error record of a header out of range, a configuration-error record or a pixel-reset record could leave after records of later levels. The case: 15 detections and the end-of-level record of an 88x64 level fill the 16 places of the detection queue while det_ready is low, a level header 481 pixels wide follows, then a 32x64 level with one detection, and det_ready rises 250 us later. The block sent the detection and the end-of-level record of level 2 ahead of the level error of level 1, at LANES = 6 and at LANES = 10.
+
+The detection queue served the tree engine first (er_ready = ~full, pr_ready = ~full & ~er_valid). The parser offers such a record only after the last earlier closing record has entered the queue, so while its record waited for a free place, every engine record that took the place first belonged to a later level. Commit 2af858c serves the parser first. The specification, section Detection queue, and the interface, section Record order, state the rule.
+
+The bench caught only part of it. A detection is matched past outstanding records, so at LANES = 6 a 64x64 level 2 passed, its parser record arriving after the six detections of the engine's output buffer. The run ``queue_order`` now holds the case with a 32x64 and a 64x64 level 2, for a header out of range, a configuration header of target 3 and a pixel reset after a 62 us pause, and a new check fails any record that arrives ahead of such a parser record. ``make order-check`` applies ``tests/mutants/parser_after_engine.patch`` (the engine first again) at 6 and at 10 lanes::
+
+   bench: test=queue_order failed in 1.3 s
+       case 1, 11807 words sent, 17 records taken, at 410.900 us
+       BENCH FAIL got detection level 2 x 0 y 0 score -9 ahead of entry 16, level error 1 with 0 detections (busy 0)
+   MUTANT CAUGHT parser_after_engine
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - queue_order, LANES = 6
+     - queue_order, LANES = 10
+     - other ten runs
+   * - engine first (before 2af858c)
+     - fails in all six cases on the new check, in cases 1, 3 and 5 on the earlier checks as well
+     - fails in all six cases, on the earlier checks as well
+     - pass
+   * - parser first (2af858c)
+     - pass, 2,672 us simulated
+     - pass, 2,672 us simulated
+     - pass
+
+The eleven runs simulate 17.5 ms. In the landing checks of commit 8546e58, run at three jobs beside a layout run, sign-off's bench check took 98 s and noted that the runs took 51 s in all, over the 40 s that ``design.json`` gives them.
+
 Run time
 --------
 
