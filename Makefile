@@ -266,14 +266,13 @@ $(FLOW)/09_fill.odb: $(STAMPS)/fill
 
 # The ECO repairs on wires extracted in a session of their own. Three rounds
 # balance the clock on its extracted wires, the two skew rounds padding only
-# the registers that the rounds before left too early. Two functional rounds
-# follow, the second mending
-# what the first one's new wires changed, and the last round repairs hold in
-# shift mode. Both modes are then timed on the result's own extraction, and
+# the registers that the rounds before left too early. Three functional rounds
+# follow, each mending what the new wires of the one before changed, and the
+# last round repairs hold in shift mode. Both modes are then timed on the result's own extraction, and
 # the stage fails on any setup or hold miss.
 $(FLOW)/08_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	for round in 08_detail_route:08_eco_c:clock 08_eco_c:08_eco_s:skew 08_eco_s:08_eco_0:skew 08_eco_0:08_eco_1:func 08_eco_1:08_eco_2:func 08_eco_2:08_eco:shift; do \
+	for round in 08_detail_route:08_eco_c:clock 08_eco_c:08_eco_s:skew 08_eco_s:08_eco_0:skew 08_eco_0:08_eco_1:func 08_eco_1:08_eco_2:func 08_eco_2:08_eco_3:func 08_eco_3:08_eco:shift; do \
 		IFS=: read source target mode <<< $$round; \
 		EXTRACT_STAGE=$$source $(OPENROAD) flow/extract.tcl > $(LOGS)/$${source}_extract.log 2>&1 \
 			|| { tail -20 $(LOGS)/$${source}_extract.log; exit 1; }; \
