@@ -251,7 +251,7 @@ $(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
 	$(call stamp,flow/detail_route.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
 
 $(STAMPS)/eco: $(FLOW)/08_detail_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_check.tcl flow/clock_tree.tcl flow/extract.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
+	$(call stamp,flow/eco_rounds.sh flow/eco.tcl flow/eco_check.tcl flow/clock_tree.tcl flow/extract.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
 
 $(STAMPS)/fill: $(FLOW)/08_eco.odb FORCE
 	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_eco.odb,openroad -version)
@@ -266,26 +266,13 @@ $(FLOW)/09_fill.odb: $(STAMPS)/fill
 
 # The ECO repairs on wires extracted in a session of their own. Three rounds
 # balance the clock on its extracted wires, the two skew rounds padding only
-# the registers that the rounds before left too early. Three functional rounds
-# follow, each mending what the new wires of the one before changed, and the
-# last round repairs hold in shift mode. Both modes are then timed on the result's own extraction, and
-# the stage fails on any setup or hold miss.
+# the registers that the rounds before left too early. Functional rounds
+# follow, at least two and at most four, each mending what the new wires of
+# the one before changed, until the extracted timing meets setup and hold. The
+# last round repairs hold in shift mode. Both modes are then timed on the
+# result's own extraction, and the stage fails on any setup or hold miss.
 $(FLOW)/08_eco.odb: $(STAMPS)/eco
-	@mkdir -p $(LOGS)
-	for round in 08_detail_route:08_eco_c:clock 08_eco_c:08_eco_s:skew 08_eco_s:08_eco_0:skew 08_eco_0:08_eco_1:func 08_eco_1:08_eco_2:func 08_eco_2:08_eco_3:func 08_eco_3:08_eco:shift; do \
-		IFS=: read source target mode <<< $$round; \
-		EXTRACT_STAGE=$$source $(OPENROAD) flow/extract.tcl > $(LOGS)/$${source}_extract.log 2>&1 \
-			|| { tail -20 $(LOGS)/$${source}_extract.log; exit 1; }; \
-		ECO_SOURCE=$$source ECO_TARGET=$$target ECO_MODE=$$mode $(OPENROAD) flow/eco.tcl > $(LOGS)/$$target.log 2>&1 \
-			|| { tail -20 $(LOGS)/$$target.log; exit 1; }; \
-		grep -E "^eco: " $(LOGS)/$$target.log; \
-	done
-	EXTRACT_STAGE=08_eco $(OPENROAD) flow/extract.tcl > $(LOGS)/08_eco_extract.log 2>&1 || { tail -20 $(LOGS)/08_eco_extract.log; exit 1; }
-	for mode in func shift; do \
-		CHECK_MODE=$$mode $(OPENROAD) flow/eco_check.tcl > $(LOGS)/08_eco_check_$$mode.log 2>&1 \
-			|| { rm -f $@; tail -20 $(LOGS)/08_eco_check_$$mode.log; exit 1; }; \
-		grep -E "^eco_check: " $(LOGS)/08_eco_check_$$mode.log; \
-	done
+	FLOW=$(FLOW) flow/eco_rounds.sh "$(OPENROAD)"
 
 # Repair takes one session a mode, functional first.
 $(FLOW)/06_repair.odb: $(STAMPS)/repair

@@ -22,6 +22,23 @@ read_constraints [dict get [list clock $sdc_func skew $sdc_func func $sdc_func s
 report_corner_slack "eco: $source_stage" $mode
 set block [ord::get_db_block]
 
+# Hold misses on the extraction, kept before any repair re-estimates the nets
+# around them. repair_timing can read such an endpoint as mended once a
+# neighbouring net is re-estimated (a scan input at -0.002 ns stayed through
+# three rounds), so each one that it leaves on its old driver gets a buffer of
+# its own below.
+set hold_misses {}
+if {$mode ni {clock skew}} {
+    foreach corner [dict keys $corners] {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+                          -group_path_count 200 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set net [get_nets -of_objects $pin]
+            lappend hold_misses [list $pin [get_full_name [get_pins -of_objects $net -filter "direction == output"]]]
+        }
+    }
+}
+
 # Each net's pins with their cells' masters and places, to find the nets
 # whose wiring the repairs below make stale.
 proc net_pins {} {
@@ -209,6 +226,25 @@ if {$mode eq "func"} {
 }
 if {$mode ni {clock skew}} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+    set hold_serial 0
+    foreach miss $hold_misses {
+        lassign $miss pin driver
+        set net [get_nets -of_objects $pin]
+        if {[get_full_name [get_pins -of_objects $net -filter "direction == output"]] ne $driver} {
+            continue
+        }
+        set setup_paths [find_timing_paths -path_delay max -to $pin]
+        if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 0.5} {
+            continue
+        }
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        incr hold_serial
+        insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name eco_hold_$hold_serial -net_name eco_hold_net_$hold_serial
+    }
+    puts "eco: [llength $hold_misses] hold misses on the extraction, $hold_serial left on their driver and buffered at their pins"
 }
 
 # Only new and resized cells are legalized. Every other cell is locked, so

@@ -1,12 +1,13 @@
 source flow/common.tcl
 source flow/extraction.tcl
 
-# The last ECO round's database, timed on its own extraction at both corners
-# in one mode. The flow stops here on any setup or hold miss.
+# An ECO round's database, timed on its own extraction at both corners in one
+# mode.
 set mode $::env(CHECK_MODE)
-read_db $build/08_eco.odb
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "08_eco"}]
+read_db $build/$stage.odb
 read_libraries
-read_corner_spefs $build/08_eco
+read_corner_spefs $build/$stage
 set clock_tree_built 1
 read_constraints [dict get [list func $sdc_func shift $sdc_shift] $mode]
 
@@ -23,7 +24,7 @@ foreach line [report_corner_slack eco_check $mode] {
     }
 }
 if {$misses} {
-    puts "eco_check: FAIL $mode misses setup or hold on 08_eco"
+    puts "eco_check: FAIL $mode misses setup or hold on $stage"
     exit 1
 }
-puts "eco_check: PASS $mode"
+puts "eco_check: PASS $mode on $stage"

@@ -141,7 +141,16 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 1.87
+   * - eco_rounds (LANES = 6)
+     - 8546e58 and 15e7680 (RTL 2af858c)
+     - one make signoff from an empty build folder, stopped at the ECO check, and again from the ECO with a third functional round, stopped there too; no sign-off
+     - -0.057 (ECO check)
+     - -0.061
+     - -0.002
+     - 0
+     - 0
+     - 1.91
 
-The RTL is frozen at commit 03f5c3a (full_pass_freeze.rst). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 03f5c3a (full_pass_freeze.rst) and changed at 2af858c, where the detection queue serves the stream parser first (bench.rst, Parser records behind a full detection queue). A later RTL change needs a reason from a report, a review or a failing test.
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, clock_tree_power.rst, full_pass_release_1_1.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of release 1.0's recorded sign-off run, written by ``signoff run --record``. The candidate build's recorded figures were not committed, since that build is not a release.
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, clock_tree_power.rst, full_pass_release_1_1.rst, eco_rounds.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of release 1.0's recorded sign-off run, written by ``signoff run --record``. The candidate build's recorded figures were not committed, since that build is not a release.

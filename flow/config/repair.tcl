@@ -15,5 +15,9 @@ set slew_margin 10
 set cap_margin 10
 
 # ECO on the routed database
-set eco_setup_margin 0.05
+# The margin covers what rerouting the repaired nets takes back. Two functional
+# rounds once ended 0.048 and 0.038 ns clear on their estimates and 0.080 and
+# 0.057 ns short once routed.
+set eco_setup_margin 0.15
 set eco_setup_passes 4
+set eco_hold_buffer sg13g2_buf_2

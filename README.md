@@ -10,7 +10,7 @@ The picture shows the routed layout of the release build (RTL 03f5c3a, commit bb
 
 ## Status
 
-Release 1.0 (commit bb880c8) is signed off. The RTL is frozen at commit 03f5c3a and the outline at 3073.14 x 2048.76 um. The release build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit bb880c8, with no step by hand, in 4 h 43 min (runs/full_pass_release.rst). Sign-off gave SIGNOFF PASS with 29 checks passed and nothing pending, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. `signoff run signoff/harmonium.toml --release` then gave SIGNOFF PASS with 30 checks passed on the same build. signoff/pending was empty at that commit. Every figure of that build, at every stage, equals the fourth full pass, the closing build (runs/full_pass_closing.rst). The figures below come from the release build and its sign-off run (runs/signoff.csv) unless stated.
+Release 1.0 (commit bb880c8, RTL 03f5c3a) is signed off. The outline is fixed at 3073.14 x 2048.76 um. The RTL on main differs from release 1.0 at commit 2af858c only, where the detection queue serves the stream parser ahead of the tree engine, so that a parser record is never passed by records of later levels (runs/bench.rst, Parser records behind a full detection queue). That RTL has been laid out up to the ECO stage but is not signed off (runs/eco_rounds.rst). The release build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit bb880c8, with no step by hand, in 4 h 43 min (runs/full_pass_release.rst). Sign-off gave SIGNOFF PASS with 29 checks passed and nothing pending, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. `signoff run signoff/harmonium.toml --release` then gave SIGNOFF PASS with 30 checks passed on the same build. signoff/pending was empty at that commit. Every figure of that build, at every stage, equals the fourth full pass, the closing build (runs/full_pass_closing.rst). The figures below come from the release build and its sign-off run (runs/signoff.csv) unless stated.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Release 1.0 (commit bb880c8) is signed off. The RTL is frozen at commit 03f5c3a 
 
 In release 1.0 the clock tree carries 8,952 balancing pads, because the ECO's clock rounds padded the rest of the tree up to a few tree-engine nets that are routed round the tree memories and extract slower than estimated, and the tree stage padded early registers one by one. The clock network takes 68.47 mW, 49% of the power (runs/clock_tree_power.rst).
 
-Main holds the release 1.1 work, below, which is not signed off yet. signoff/pending lists check-skew, which the release 1.1 candidate build missed.
+Main holds the release 1.1 work, below, which is not signed off yet. signoff/pending lists check-skew, which the release 1.1 candidate build missed and no later build has reached.
 
 ## Release 1.1, in progress
 
@@ -63,6 +63,8 @@ The release 1.1 candidate build ran one `make signoff THREADS=12` of commit a6fd
 | build time, `make signoff` | 4 h 43 min | 4 h 5 min |
 
 The candidate's 773 buf_2 and most of its buf_8 tree buffers are the leaves that the skew round made smaller. Without them the trial build of commit ee25c85 had 36.52 mW in the clock network and 106.92 mW in all (runs/clock_tree_power.rst), both within the bounds.
+
+The next build carried the mended detection queue (RTL 2af858c) and the reworked skew rounds: one `make signoff THREADS=12` of commit 8546e58 from an empty build folder on a clean clone (runs/eco_rounds.rst). After both skew rounds the ECO read the registers of both trees between 3.542 and 3.762 ns, a spread of 0.220 ns, with 1,122 pads in all. The functional rounds then left slow setup at -0.080 ns and fast hold at -0.002 ns, and the ECO's own check stopped the build before sign-off. A third round (commit 15e7680), run again from the ECO in the same folder, left -0.057 and -0.002 ns. Trials by hand found that a pin swap makes the router take a long net a new way (one path lost 0.231 ns), and that repair_timing reads a scan input that misses hold by 0.002 ns as mended once a neighbouring net is re-estimated. The functional rounds now repeat until their extraction meets setup and hold (at most four), with a setup margin of 0.15 ns, and each hold miss of the extraction that repair_timing leaves on its old driver gets a buffer at its pin. Pins are still swapped, because without swaps repair_timing stopped with RSZ-0074. A round by hand with the margin and the hold buffers met setup (+0.073 ns) and hold (+0.030 ns) in func mode on its extraction. These changes have not been through a full build, so clock power, check-skew and sign-off of release 1.1 are still open.
 
 ## Release 1.0
 
