@@ -110,3 +110,63 @@ Changes
 - The hold misses of the extraction are listed at the start of each functional and shift round, and each that repair_timing leaves on its old driver gets a buffer at its pin where its setup slack is at least 0.5 ns.
 
 The whole ECO with these changes has not been run, so whether a clean build now passes its ECO check is not known.
+
+Trial to sign-off
+-----------------
+
+The folder was then finished by hand from 08_eco_5: the shift round with the new hold step (one buffer), the ECO check, fill, the final extraction and the GDS, with the scripts of commit 3cba176 and the commands of the Makefile, followed by ``signoff run signoff/harmonium.toml -j 12`` into a folder of its own and the project's own check scripts, run directly. It is a trial and not a release build, because its ECO is not the one that the committed recipe makes.
+
+::
+
+    eco_check: func  slow  setup WNS    0.073 TNS      0.000  hold WNS    0.107 TNS      0.000
+    eco_check: func  fast  setup WNS    2.391 TNS      0.000  hold WNS     0.03 TNS      0.000
+    eco_check: shift fast  setup WNS   18.565 TNS      0.000  hold WNS     0.03 TNS      0.000
+    check_skew: func  clk_core  slow       14593     3.535     3.644     3.762     0.227
+    check_skew: shift clk_scan  slow       15107     3.535     3.644     3.762     0.227
+    check_skew: shift clk_scan  fast       15107     1.522     1.610     1.694     0.173
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (bb880c8)
+     - Candidate (a6fdf3f)
+     - This trial (RTL 2af858c)
+   * - tree buffers
+     - 3,933: 3,808 buf_16, 125 buf_8
+     - 3,960: 1,631 buf_16, 439 buf_8, 1,117 buf_4, 773 buf_2
+     - 3,997: 2,778 buf_16, 147 buf_8, 1,072 buf_4
+   * - balancing pads (tree stage, ECO)
+     - 8,952 (4,118, 4,834)
+     - 1,230 (837, 393)
+     - 1,122 (764, 358)
+   * - check-skew, clk_core slow / fast
+     - 0.244 / 0.258 ns
+     - 0.317 / 0.181 ns
+     - 0.227 / 0.141 ns
+   * - check-skew, clk_pix slow / fast
+     - 0.149 / 0.087 ns
+     - 0.266 / 0.128 ns
+     - 0.150 / 0.086 ns
+   * - check-skew, clk_scan slow / fast
+     - 0.244 / 0.271 ns
+     - 0.330 / 0.181 ns
+     - 0.227 / 0.173 ns
+   * - mean register arrival, clk_core slow / fast
+     - 3.309 / 1.479 ns
+     - 3.411 / 1.504 ns
+     - 3.644 / 1.611 ns
+   * - hold buffers (check-hold-buffers)
+     - 2,754 (1.24%)
+     - 2,802 (1.36%)
+     - 4,074 (1.93%)
+   * - utilization (check-outline)
+     - 56.81%
+     - 54.56%
+     - 55.15%
+   * - clock pin slew, typical (check-clock-slew)
+     - 0.054 ns
+     - 0.092 ns
+     - 0.091 ns
+
+scan-shift passed (8 chains, 2,145 cycles), and so did check-outline, check-hold-buffers and check-clock-slew. The SRAM clock pins lead the register mean by 0.473 to 0.684 ns at slow, more than the 0.4 ns that the tree stage plans, because the ECO's pads delayed the registers and not the macros.
