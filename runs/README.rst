@@ -143,10 +143,19 @@ Each run that decided something has a record in this folder. The table gives the
      - 1.87
    * - eco_rounds (LANES = 6)
      - 8546e58 and 15e7680 (RTL 2af858c)
-     - one make signoff from an empty build folder, stopped at the ECO check, and again from the ECO with a third functional round, stopped there too; no sign-off
+     - one make signoff from an empty build folder, stopped at the ECO check, and again from the ECO with a third functional round, stopped there too
      - -0.057 (ECO check)
      - -0.061
      - -0.002
+     - 0
+     - 0
+     - 1.91
+   * - eco_rounds, trial to sign-off (LANES = 6)
+     - 3cba176 scripts, by hand from the third functional round
+     - sign-off, 29 checks passed, record failed (not recorded); check-skew 0.227 ns; clock network 36.15 mW, total 106.35 mW
+     - +0.295
+     - 0
+     - +0.063
      - 0
      - 0
      - 1.91

@@ -169,4 +169,10 @@ The folder was then finished by hand from 08_eco_5: the shift round with the new
      - 0.092 ns
      - 0.091 ns
 
-scan-shift passed (8 chains, 2,145 cycles), and so did check-outline, check-hold-buffers and check-clock-slew. The SRAM clock pins lead the register mean by 0.473 to 0.684 ns at slow, more than the 0.4 ns that the tree stage plans, because the ECO's pads delayed the registers and not the macros.
+scan-shift passed (8 chains, 2,145 cycles), and so did check-outline, check-hold-buffers and check-clock-slew.
+
+The sign-off run took 88 minutes, 4,951 s of it in drc, and ended with::
+
+    SIGNOFF FAIL harmonium (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the design passed, both power goals among them: the clock network took 36.15 mW and the block 106.35 mW at typical on the workload. Setup slack was +0.295 ns at slow with 5% OCV and hold slack +0.063 ns. The record check compares a run's figures with runs/signoff.csv, which holds release 1.0, and failed on cell area (1.910 against 2.013 mm2), power (106.35 against 139.21 mW) and wire length (7.15 against 7.35 m), as it must for a run that is not recorded. The SRAM clock pins lead the register mean by 0.473 to 0.684 ns at slow, more than the 0.4 ns that the tree stage plans, because the ECO's pads delayed the registers and not the macros.

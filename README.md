@@ -64,7 +64,7 @@ The release 1.1 candidate build ran one `make signoff THREADS=12` of commit a6fd
 
 The candidate's 773 buf_2 and most of its buf_8 tree buffers are the leaves that the skew round made smaller. Without them the trial build of commit ee25c85 had 36.52 mW in the clock network and 106.92 mW in all (runs/clock_tree_power.rst), both within the bounds.
 
-The next build carried the mended detection queue (RTL 2af858c) and the reworked skew rounds: one `make signoff THREADS=12` of commit 8546e58 from an empty build folder on a clean clone (runs/eco_rounds.rst). After both skew rounds the ECO read the registers of both trees between 3.542 and 3.762 ns, a spread of 0.220 ns, with 1,122 pads in all. The functional rounds then left slow setup at -0.080 ns and fast hold at -0.002 ns, and the ECO's own check stopped the build before sign-off. A third round (commit 15e7680), run again from the ECO in the same folder, left -0.057 and -0.002 ns. Trials by hand found that a pin swap makes the router take a long net a new way (one path lost 0.231 ns), and that repair_timing reads a scan input that misses hold by 0.002 ns as mended once a neighbouring net is re-estimated. The functional rounds now repeat until their extraction meets setup and hold (at most four), with a setup margin of 0.15 ns, and each hold miss of the extraction that repair_timing leaves on its old driver gets a buffer at its pin. Pins are still swapped, because without swaps repair_timing stopped with RSZ-0074. A round by hand with the margin and the hold buffers met setup (+0.073 ns) and hold (+0.030 ns) in func mode on its extraction. That folder was finished by hand as a trial (runs/eco_rounds.rst, Trial to sign-off): check-skew read 0.227 ns at slow and 0.173 ns at fast on clk_scan, with 1,122 pads and 4,074 hold buffers (1.93%), and the other own checks passed. These changes have not been through a full build, so release 1.1 is still open.
+The next build carried the mended detection queue (RTL 2af858c) and the reworked skew rounds: one `make signoff THREADS=12` of commit 8546e58 from an empty build folder on a clean clone (runs/eco_rounds.rst). After both skew rounds the ECO read the registers of both trees between 3.542 and 3.762 ns, a spread of 0.220 ns, with 1,122 pads in all. The functional rounds then left slow setup at -0.080 ns and fast hold at -0.002 ns, and the ECO's own check stopped the build before sign-off. A third round (commit 15e7680), run again from the ECO in the same folder, left -0.057 and -0.002 ns. Trials by hand found that a pin swap makes the router take a long net a new way (one path lost 0.231 ns), and that repair_timing reads a scan input that misses hold by 0.002 ns as mended once a neighbouring net is re-estimated. The functional rounds now repeat until their extraction meets setup and hold (at most four), with a setup margin of 0.15 ns, and each hold miss of the extraction that repair_timing leaves on its old driver gets a buffer at its pin. Pins are still swapped, because without swaps repair_timing stopped with RSZ-0074. A round by hand with the margin and the hold buffers met setup (+0.073 ns) and hold (+0.030 ns) in func mode on its extraction. That folder was finished by hand as a trial (runs/eco_rounds.rst, Trial to sign-off): check-skew read 0.227 ns at slow and 0.173 ns at fast on clk_scan, with 1,122 pads and 4,074 hold buffers (1.93%), and the other own checks passed. Its sign-off run passed every check of the design, with the clock network at 36.15 mW and the block at 106.35 mW, setup +0.295 ns and hold +0.063 ns, and failed only the record check, since runs/signoff.csv holds release 1.0. These changes have not been through a full build, so release 1.1 is still open.
 
 ## Release 1.0
 
