@@ -32,8 +32,9 @@ module det_queue (
     wire store_empty = ~stored[0];
     wire full = out_valid & stored[STORE-1];
 
-    // Parser first. The parser offers a record only once every earlier level has its closing record
-    // in the queue, so any engine record that waits behind it belongs to a later level.
+    // Parser first. The parser offers a record other than a stray-word record only once every
+    // earlier level has its closing record in the queue, so an engine record that waits behind
+    // such a record belongs to a later level.
     assign pr_ready = ~full;
     assign er_ready = ~full & ~pr_valid;
 
