@@ -3,9 +3,9 @@ Harmonium-PDET integration notes
 
 Harmonium-PDET is delivered to the SoC as one flat hard macro, ``harmonium``, of 3073.14 x 2048.76 um on IHP SG13G2. It contains the standard cells of the automotive restricted cell list and ten 512x64 single-port SRAMs, and it uses Metal1 to TopMetal1 only. Signal pins lie on Metal3 on the west and east edges and on Metal4 on the south edge. The supply pins are TopMetal1 stripes, and TopMetal2 above the block belongs to the SoC. The ports and their behaviour are defined in the Harmonium-PDET interface, and the design in the Harmonium-PDET specification.
 
-Every figure in these notes that depends on the layout comes from the release build (RTL 03f5c3a, commit bb880c8, run record Release build), and stands in a table whose Run column names it. That build is one ``make signoff`` from an empty build folder on a clean checkout, and every figure of its layout is equal to that of the fourth full pass, the closing build. A figure marked as an estimate rests on a typical-only model or on an abstract.
+Every figure in these notes that depends on the layout comes from the sign-off build of commit 64c611b (run record Sign-off build of the parser-first detection queue), and stands in a table whose Run column names it. That build is one ``make signoff`` from an empty build folder on a clean checkout. A figure marked as an estimate rests on a typical-only model or on an abstract.
 
-That build is signed off. Its sign-off run passed 29 checks with nothing pending, and every own check of the project passed. The sign-off command's release run, with its release bars, also passed on it (30 checks).
+That build is signed off. Its sign-off run passed 29 checks, and every own check of the project passed. The sign-off command's release run, with its release bars, has not been run on it.
 
 .. list-table::
    :header-rows: 1
@@ -14,20 +14,20 @@ That build is signed off. Its sign-off run passed 29 checks with nothing pending
      - Value
      - Run
    * - setup, slow corner, both modes, 5% OCV
-     - +0.289 ns worst slack
-     - release build
+     - +0.292 ns worst slack
+     - sign-off build
    * - hold, slow and fast corners, both modes
-     - +0.059 ns worst slack
-     - release build
+     - +0.063 ns worst slack
+     - sign-off build
    * - clock pin slew, typical corner
-     - 53 ps worst, 150 ps allowed
-     - release build
+     - 89 ps worst, 150 ps allowed
+     - sign-off build
    * - register skew (make check-skew)
-     - 0.244 ns on clk_core at slow, 0.258 ns at fast, 0.271 ns on clk_scan at fast, 0.300 ns allowed
-     - release build
+     - 0.222 ns on clk_core and clk_scan at slow, 0.139 ns on clk_core and 0.173 ns on clk_scan at fast, 0.300 ns allowed
+     - sign-off build
    * - standard cells, fill aside
-     - 92,106 cells, 2,012,696 um2, utilization 56.8%
-     - release build
+     - 84,668 cells, 1,910,565 um2, utilization 55.2%
+     - sign-off build
 
 Hand-off views
 --------------
@@ -51,14 +51,14 @@ constraints    harmonium_func.sdc, harmonium_shift.sdc      both modes as resolv
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Each timing model is written in a session that loads its own corner alone, because with several corners loaded the fast model would take clock-to-output from the slow one and hide hold at the SoC. The models carry no OCV derate and no drive on the inputs, so the SoC applies its own. Clock insertion delay is in the models as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on clk_core and clk_pix. The slow and fast extractions carry 12% more and 12% less capacitance than the typical one, with the same resistance.
 
-Each model was compared with flat timing of the routed database at its corner (``make compare-views``, run record Timing models against flat timing). Timed as the models are written, without drivers and derates, the two agree within 0.012 ns. Three differences remain for the SoC to cover. The sg13g2_buf_4 that the block's constraints put on every input adds 0.135 to 0.156 ns at the clock pins at the slow corner, which the SoC times with its own cells. The models carry no derate, so the SoC's derate does not reach their setup and hold values. Each output has one clock-to-output arc, from its latest path, so an SoC hold check against it misses an earlier change of up to 0.29 ns at the slow corner and 0.14 ns at the fast corner.
+Each model was compared with flat timing of the routed database at its corner (``make compare-views``, run record Timing models against flat timing). Timed as the models are written, without drivers and derates, the two agree within 0.013 ns. Three differences remain for the SoC to cover. The sg13g2_buf_4 that the block's constraints put on every input adds 0.151 to 0.178 ns at the clock pins at the slow corner, which the SoC times with its own cells. The models carry no derate, so the SoC's derate does not reach their setup and hold values. Each output has one clock-to-output arc, from its latest path, so an SoC hold check against it misses an earlier change of up to 0.29 ns at the slow corner and 0.13 ns at the fast corner.
 
 Pins
 ----
 
-The pixel stream enters on the west edge at the height of the channel unit, the detection stream leaves on the east edge beside the detection queue, and the clock, reset and scan pins lie on the south edge in the channel between banks 3 and 4 (Harmonium-PDET specification, section Floorplan). Pins stand at least 4.2 um apart. pix_data[26] and pix_data[27] are ignored in every word of the pixel stream, have no load inside the block and lie apart from the other pixel pins. Every output is driven by an sg13g2_buf_4 output buffer. Every input with a load has an antenna diode beside its first gate (46 in the release build), because the SoC's wires reach that gate through the pin and the abstract carries no antenna figures.
+The pixel stream enters on the west edge at the height of the channel unit, the detection stream leaves on the east edge beside the detection queue, and the clock, reset and scan pins lie on the south edge in the channel between banks 3 and 4 (Harmonium-PDET specification, section Floorplan). Pins stand at least 4.2 um apart. pix_data[26] and pix_data[27] are ignored in every word of the pixel stream, have no load inside the block and lie apart from the other pixel pins. Every output is driven by an sg13g2_buf_4 output buffer. Every input with a load has an antenna diode beside its first gate (46 in the sign-off build), because the SoC's wires reach that gate through the pin and the abstract carries no antenna figures.
 
-The tables below are generated from the abstract of the release build by ``make pin-table`` (scripts/pin_table.py), which reads build/flow/views/harmonium.lef and does not start the flow.
+The tables below are generated from the abstract of the sign-off build by ``make pin-table`` (scripts/pin_table.py), which reads build/flow/views/harmonium.lef and does not start the flow.
 
 .. include:: pins.rst
 
@@ -82,7 +82,7 @@ clk_scan  both      40 ns (25 MHz)         0.40 ns            0.05 ns           
 
 clk_core and clk_pix are unrelated, and the block synchronizes its only crossing, the pixel FIFO, itself. Each clock pin was timed as driven by an sg13g2_buf_4.
 
-The insertion delays below are those of the release build. To balance the block at the SoC's clock root, the mean register arrival is the reference, because the port budgets are counted from it. The model's earliest arrival on clk_core lies below the earliest register because the SRAM clock pins are clocked about 0.4 ns ahead of the registers around them (Harmonium-PDET specification, section Floorplan).
+The insertion delays below are those of the sign-off build. To balance the block at the SoC's clock root, the mean register arrival is the reference, because the port budgets are counted from it. The model's earliest arrival on clk_core lies below the earliest register because the SRAM clock pins are clocked ahead of the registers around them (Harmonium-PDET specification, section Floorplan), by 0.455 to 0.678 ns at the slow corner in this build.
 
 .. list-table::
    :header-rows: 1
@@ -97,60 +97,60 @@ The insertion delays below are those of the release build. To balance the block 
      - Run
    * - clk_core
      - slow
-     - 2.314
-     - 3.309
-     - 3.259
-     - 3.227 to 3.470
-     - 0.113
-     - release build
+     - 2.689
+     - 3.644
+     - 3.531
+     - 3.538 to 3.760
+     - 0.130
+     - sign-off build
    * - clk_core
      - typical
-     - 1.503
+     - 1.730
      - not measured
-     - 2.205
+     - 2.320
      - not measured
-     - 0.104
-     - release build
+     - 0.119
+     - sign-off build
    * - clk_core
      - fast
-     - 1.059
-     - 1.479
-     - 1.619
-     - 1.423 to 1.681
-     - 0.095
-     - release build
+     - 1.198
+     - 1.612
+     - 1.628
+     - 1.555 to 1.694
+     - 0.109
+     - sign-off build
    * - clk_pix
      - slow
-     - 2.993
-     - 3.281
-     - 3.213
-     - 3.250 to 3.400
-     - 0.097
-     - release build
+     - 3.270
+     - 3.634
+     - 3.495
+     - 3.548 to 3.698
+     - 0.109
+     - sign-off build
    * - clk_pix
      - typical
-     - 1.921
+     - 2.082
      - not measured
-     - 2.078
+     - 2.239
      - not measured
+     - 0.098
+     - sign-off build
+   * - clk_pix
+     - fast
+     - 1.421
+     - 1.562
+     - 1.551
+     - 1.522 to 1.608
      - 0.087
-     - release build
-   * - clk_pix
-     - fast
-     - 1.325
-     - 1.434
-     - 1.445
-     - 1.410 to 1.496
-     - 0.078
-     - release build
+     - sign-off build
    * - clk_scan, both pins
      - slow
      - no model
-     - 3.309
+     - 3.644
      - no model
-     - 3.227 to 3.470
+     - 3.538 to 3.760
      - as above
-     - release build
+     - sign-off build
    * - clk_scan, both pins
      - typical
      - no model
@@ -158,17 +158,17 @@ The insertion delays below are those of the release build. To balance the block 
      - no model
      - not measured
      - as above
-     - release build
+     - sign-off build
    * - clk_scan, both pins
      - fast
      - no model
-     - 1.478
+     - 1.610
      - no model
-     - 1.410 to 1.681
+     - 1.522 to 1.694
      - as above
-     - release build
+     - sign-off build
 
-The model columns and the pin load are read from the timing models, for a rising edge without derate and without the input driver. The register columns come from ``make check-skew``, which times the final layout with the constraints' sg13g2_buf_4 on the clock pins and without derate, at the slow and fast corners only, and leaves the SRAM clock pins out. The driver accounts for most of the 0.05 to 0.23 ns between the two (run record Timing models against flat timing).
+The model columns and the pin load are read from the timing models, for a rising edge without derate and without the input driver. The register columns come from ``make check-skew``, which times the final layout with the constraints' sg13g2_buf_4 on the clock pins and without derate, at the slow and fast corners only, and leaves the SRAM clock pins out. The driver accounts for most of the 0.06 to 0.28 ns between the two (run record Timing models against flat timing).
 
 In scan shift the tester drives one 25 MHz clock onto both clk_core and clk_pix. The shift-mode timing of the block assumes that both pins see the edge at the same time, and every path between the two trees is timed that way, so the SoC must bring the tester clock to both pins with matched delay. The pixel tree is padded at its root to meet the core tree for this reason.
 
@@ -204,11 +204,11 @@ scan_en, test_mode                          shift   held at 1
      - Value
      - Run
    * - port registers from their clock's mean, slow corner (sign-off allows 0.5 ns)
-     - 0.079 ns on clk_core (94 registers), 0.125 ns on clk_pix (491 registers)
-     - release build
+     - 0.075 ns on clk_core (94 registers), 0.081 ns on clk_pix (491 registers)
+     - sign-off build
    * - port registers from the clk_scan mean, slow corner (sign-off allows 1.2 ns)
-     - 0.163 ns
-     - release build
+     - 0.105 ns
+     - sign-off build
 
 Resets
 ------
@@ -255,26 +255,26 @@ Sign-off's power check weighs the activity of the testbench's workload run at th
      - Value
      - Run
    * - total power, typical corner, workload
-     - 139.21 mW (estimate)
-     - release build
+     - 106.34 mW (estimate)
+     - sign-off build
    * - of which the clock network
-     - 68.47 mW (estimate)
-     - release build
+     - 36.15 mW (estimate)
+     - sign-off build
    * - of which the SRAMs
-     - 5.85 mW (estimate)
-     - release build
+     - 5.86 mW (estimate)
+     - sign-off build
    * - of which leakage
-     - 0.035 mW (estimate)
-     - release build
+     - 0.033 mW (estimate)
+     - sign-off build
    * - mean supply current at 1.20 V
-     - 116.0 mA (estimate)
-     - release build
+     - 88.6 mA (estimate)
+     - sign-off build
    * - static IR drop, VSS
-     - 0.068%, 0.816 mV (estimate)
-     - release build
+     - 0.142%, 1.698 mV (estimate)
+     - sign-off build
    * - static IR drop, VDD
-     - 0.077%, 0.924 mV (estimate)
-     - release build
+     - 0.047%, 0.565 mV (estimate)
+     - sign-off build
 
 The specification allows 2.5% of static drop per rail, and in a hierarchy that limit is shared between the levels because their drops add. The drop in the SoC's TopMetal2 grid and TopVia2 up to the block's stripes must therefore stay within 2.5% less the block's own figure on each rail. The block's figure leaves out the drop along its TopMetal1 stripes between the SoC's crossings, so only a chip-level analysis that includes the block's grid covers the whole path. Dynamic drop was not analysed, and the block has fill cells but no decoupling cells.
 
@@ -293,7 +293,7 @@ The block uses only the automotive subset of the SG13G2 standard-cell library. s
      - Run
    * - check-final-cells
      - passes, 34 masters in the netlist and 37 cell definitions in the GDS, none banned
-     - release build
+     - sign-off build
 
 Scan
 ----
@@ -310,39 +310,39 @@ Every register is a scan flop, in eight chains from scan_in[n] to scan_out[n]. T
    * - 0
      - 1,888
      - 0
-     - release build
+     - sign-off build
    * - 1
      - 1,888
      - 0
-     - release build
+     - sign-off build
    * - 2
      - 1,889
      - 0
-     - release build
+     - sign-off build
    * - 3
      - 1,888
      - 0
-     - release build
+     - sign-off build
    * - 4
      - 1,888
      - 0
-     - release build
+     - sign-off build
    * - 5
      - 1,889
      - 0
-     - release build
+     - sign-off build
    * - 6
      - 1,888
      - 0
-     - release build
+     - sign-off build
    * - 7
      - 1,889
      - 1
-     - release build
+     - sign-off build
 
 The chain lengths are the ``chain:`` lines of the global placement log (build/flow/logs/03_global_place.log), also written to build/flow/reports/scan_chains.txt.
 
-In shift, scan_en and test_mode are high and the tester clock runs at 25 MHz on both clock pins. scan_en makes every scan flop take its scan input and forces every clock gate open. test_mode routes the reset pins past the synchronizers to every flop, so both resets must be held high while the chains shift. ``make scan-shift`` shifts a pattern through every chain of the final netlist and passed in the release build.
+In shift, scan_en and test_mode are high and the tester clock runs at 25 MHz on both clock pins. scan_en makes every scan flop take its scan input and forces every clock gate open. test_mode routes the reset pins past the synchronizers to every flop, so both resets must be held high while the chains shift. ``make scan-shift`` shifts a pattern through every chain of the final netlist and passed in the sign-off build.
 
 In the stitched netlist each scan_out is driven by the last flop of its chain, so it toggles in functional operation and carries no meaning outside shift. Only the functional and shift modes are constrained. A capture cycle, with scan_en low and test_mode high, was not timed as a mode of its own, and equivalence was checked with scan_en and test_mode low only. No scan description for a pattern generator is part of the hand-off.
 
@@ -351,5 +351,5 @@ Checks at chip level
 
 The block's sign-off judges the block alone, and two checks remain for chip integration.
 
-* Metal density and fill. The layout holds standard-cell fill cells (sg13g2_fill_1 to sg13g2_fill_8) but no metal or active fill on any layer, and sign-off's DRC checked no density. The chip's fill must cover the block on every layer up to TopMetal1 and its density must be checked on the merged layout. Fill added after sign-off adds capacitance that the block's extraction does not contain, against +0.289 ns of setup slack at the slow corner in the release build.
+* Metal density and fill. The layout holds standard-cell fill cells (sg13g2_fill_1 to sg13g2_fill_8) but no metal or active fill on any layer, and sign-off's DRC checked no density. The chip's fill must cover the block on every layer up to TopMetal1 and its density must be checked on the merged layout. Fill added after sign-off adds capacitance that the block's extraction does not contain, against +0.292 ns of setup slack at the slow corner in the sign-off build.
 * DRC with the SRAM layouts merged. Sign-off ran DRC and LVS with the SRAMs as black boxes, so neither their insides nor the spacing of their shapes to the block's own was checked. The hand-off GDS contains the kit's SRAM layouts, whose NWell reaches the macro boundary on the long edges. The floorplan places the two back-to-back pairs (line_ram over row_ram, and tree_ram0 over tree_ram1) 1.92 um apart, which is NW.b1's 1.8 um NWell spacing rounded up to four 0.48 um track pitches. The kit's DRC deck, run on clips of the merged layout round the two shared edges, gives no marker there (it gave 1,284 M2.b markers on each pair while they abutted). A chip-level DRC of the whole merged layout has not been run. The same holds for LVS, which sign-off also ran with the SRAMs as black boxes.

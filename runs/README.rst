@@ -159,7 +159,16 @@ Each run that decided something has a record in this folder. The table gives the
      - 0
      - 0
      - 1.91
+   * - full_pass_queue (LANES = 6)
+     - 64c611b (RTL of 2af858c, scripts of 3cba176)
+     - one make signoff from an empty build folder; SIGNOFF PASS with 29 checks and every own check passing; check-skew 0.222 ns, clock network 36.15 mW, total 106.34 mW
+     - +0.292
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1.91
 
 The RTL was frozen at commit 03f5c3a (full_pass_freeze.rst) and changed at 2af858c, where the detection queue serves the stream parser first (bench.rst, Parser records behind a full detection queue). A later RTL change needs a reason from a report, a review or a failing test.
 
-Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, clock_tree_power.rst, full_pass_release_1_1.rst, eco_rounds.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of release 1.0's recorded sign-off run, written by ``signoff run --record``. The candidate build's recorded figures were not committed, since that build is not a release.
+Records: synth_first.rst, place_first.rst, tree_engine_requests.rst, synth_mapping.rst, flow_full.rst, full_pass_freeze.rst, full_pass_outline.rst, full_pass_closing.rst, full_pass_release.rst, clock_tree_power.rst, full_pass_release_1_1.rst, eco_rounds.rst, full_pass_queue.rst, mutants.rst, bench.rst, views_compare.rst (generated), cell_list.rst (generated), check_cells.rst, flow_checks.rst, schedule_model.rst (generated). signoff.csv holds the main figures of the recorded sign-off run of full_pass_queue, written by ``signoff run --record``. Release 1.0's recorded figures are in the file as committed at bb880c8. The candidate build's recorded figures were not committed, since that build is not a release.

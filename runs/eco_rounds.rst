@@ -109,7 +109,7 @@ Changes
 - The ECO's setup margin is 0.15 ns.
 - The hold misses of the extraction are listed at the start of each functional and shift round, and each that repair_timing leaves on its old driver gets a buffer at its pin where its setup slack is at least 0.5 ns.
 
-The whole ECO with these changes has not been run, so whether a clean build now passes its ECO check is not known.
+The whole ECO with these changes has not been run, so whether a clean build now passes its ECO check is not known. The next clean build, of commit 64c611b, passed it after two functional rounds (full_pass_queue.rst).
 
 Trial to sign-off
 -----------------

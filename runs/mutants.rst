@@ -282,3 +282,14 @@ Landing checks after the hang bound
      - XSIM PASS
 
 The survivors of the default draw are 5 (``flush_row[5]``, undecided when this draw was run and proved equivalent since, see above), 11 (``add_step``, proved equivalent above, which the tool does not read) and 25 (waiting flag, unreachable at the ports as far as tried). 95 (``take_extra_end``) is caught by ``pixel_rate``. Against the draw before this work, the control draw rises from 19 to 20 of 20, and the overall draw stays at 27 of 30. The bench times are in the run record of the bench.
+
+Default draw on the parser-first detection queue
+------------------------------------------------
+
+The sign-off run of the build in full_pass_queue.rst (RTL of 2af858c, commit 64c611b) drew the default mutants on the RTL in which the detection queue serves the stream parser first. The mutants check passed with 26 of 30 caught, mutant 13 proved equivalent by the tool, and 20 of 20 in control logic. The survivors are 5, 11 and 25, as above, and 28::
+
+    note: survivor 28 (all): rtl/tree_engine.v:1227: u_tree_engine.group[3].fresh is never reset
+
+The tool had proved mutant 28 equivalent on the frozen RTL and drawn another in its place. On this RTL its proof stopped at the tool's CPU limit of 20 s without a verdict (proofs/proof28.log is empty, and the pdr run in spread28.log was still adding frames), so the mutant counts as a survivor. The ECO trial of the same RTL (eco_rounds.rst, Trial to sign-off) reported the same four survivors. The change does not touch the tree engine.
+
+``fresh`` loads ``alloc_hit`` at every clk_core edge. ``alloc_hit`` is ``enter`` for the group's own number, and ``enter`` is low while level_valid (the feature store's head_valid, which is reset) is low, so the unreset flop holds 0 from the first clk_core edge in reset, and the interface requires both clocks to run while a reset is held. It only clears the score of its group and enables that score's clock gate, and a group's score is cleared again in the cycle after its allocation, before its first retire. No test at the ports can therefore tell the mutant apart. This reasoning was not checked by a proof of the project's own (``make equivalence`` does not cover mutant 28), so it stays a listed survivor.
