@@ -10,7 +10,7 @@ The picture shows the routed layout of the sign-off build of commit 64c611b (run
 
 ## Status
 
-Main is signed off at commit 64c611b. Its RTL differs from release 1.0 at commit 2af858c only, where the detection queue serves the stream parser ahead of the tree engine, so that a parser record is never passed by records of later levels (runs/bench.rst, Parser records behind a full detection queue). The sign-off build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit 64c611b, with no step by hand, in 4 h 29 min (runs/full_pass_queue.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, the two power goals of release 1.1 among them, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. signoff/pending is empty. The figures below come from that build and its recorded sign-off run (runs/signoff.csv) unless stated. The outline is fixed at 3073.14 x 2048.76 um.
+Main is signed off at commit 64c611b, and the commits after it change only records, documents and the pending list. Its RTL differs from release 1.0 at commit 2af858c only, where the detection queue serves the stream parser ahead of the tree engine, so that a parser record is never passed by records of later levels (runs/bench.rst, Parser records behind a full detection queue). The sign-off build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit 64c611b, with no step by hand, in 4 h 29 min (runs/full_pass_queue.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, the two power goals of release 1.1 among them, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. signoff/pending is empty. The figures below come from that build and its recorded sign-off run (runs/signoff.csv) unless stated. The outline is fixed at 3073.14 x 2048.76 um.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
