@@ -161,7 +161,7 @@ Each run that decided something has a record in this folder. The table gives the
      - 1.91
    * - full_pass_queue (LANES = 6)
      - 64c611b (RTL of 2af858c, scripts of 3cba176)
-     - one make signoff from an empty build folder; SIGNOFF PASS with 29 checks and every own check passing; check-skew 0.222 ns, clock network 36.15 mW, total 106.34 mW
+     - release 1.1 (aa66c10): one make signoff from an empty build folder; SIGNOFF PASS with 29 checks and every own check passing, then the release run (30 checks); check-skew 0.222 ns, clock network 36.15 mW, total 106.34 mW
      - +0.292
      - 0
      - +0.063

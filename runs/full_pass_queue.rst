@@ -1,7 +1,7 @@
 Sign-off build of the parser-first detection queue
 ==================================================
 
-This build is one ``make signoff THREADS=12`` on a clean clone of commit 64c611b with an empty build folder, with nothing done by hand between its start and its end. Its RTL is that of commit 2af858c, where the detection queue serves the stream parser ahead of the tree engine (bench.rst, Parser records behind a full detection queue), with one comment reworded at 64c611b. Its stage scripts are those of commit 3cba176, whose ECO repeats the functional rounds until their extraction meets setup and hold (eco_rounds.rst). The make command ran the layout, the hand-off views, ``signoff run signoff/harmonium.toml -j 12 --record`` and the project's own checks.
+This build is one ``make signoff THREADS=12`` on a clean clone of commit 64c611b with an empty build folder, with nothing done by hand between its start and its end. Its RTL is that of commit 2af858c, where the detection queue serves the stream parser ahead of the tree engine (bench.rst, Parser records behind a full detection queue), with one comment reworded at 64c611b. Its stage scripts are those of commit 3cba176, whose ECO repeats the functional rounds until their extraction meets setup and hold (eco_rounds.rst). The make command ran the layout, the hand-off views, ``signoff run signoff/harmonium.toml -j 12 --record`` and the project's own checks. The release run followed on the same build, so the build with its record (commit aa66c10) is release 1.1.
 
 The build started at 00:54:45 UTC and make ended at 05:24:05 UTC with exit status 0, a wall time of 4 hours 29 minutes. The layout, from synthesis to the last view, took 2 hours 54 minutes, the recorded sign-off run 86 minutes and the own checks 9 minutes.
 
@@ -105,6 +105,12 @@ signoff/pending then held one row of the project's own, check-skew, which the si
      - 26 of 30 / 20 of 20
 
 The bench passed its eleven runs, queue_order among them. The mutants check passed the bars with survivors 5, 11, 25 and 28. Mutant 28 (``u_tree_engine.group[3].fresh`` never reset) had been proved equivalent by the tool on the frozen RTL, and on this RTL its proof stopped at the tool's CPU limit without a verdict (mutants.rst, Default draw on the parser-first detection queue).
+
+``signoff run signoff/harmonium.toml -j 12 --release`` then ran on the same build and clone from 05:24:46 to 05:49:29 UTC, after runs/signoff.csv from the recorded run and an empty signoff/pending had been committed there as aa66c10, and ended with::
+
+    SIGNOFF PASS harmonium: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed 16 of 16 items and its figures equal the recorded run's. Its drc check took 1,460 s against the recorded run's 5,020 s, as in release 1.0 (1,388 s against 5,608 s); the cause was not looked into.
 
 Own checks
 ----------

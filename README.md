@@ -10,7 +10,7 @@ The picture shows the routed layout of the sign-off build of commit 64c611b (run
 
 ## Status
 
-Main is signed off at commit 64c611b, and the commits after it change only records, documents and the pending list. Its RTL differs from release 1.0 at commit 2af858c only, where the detection queue serves the stream parser ahead of the tree engine, so that a parser record is never passed by records of later levels (runs/bench.rst, Parser records behind a full detection queue). The sign-off build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit 64c611b, with no step by hand, in 4 h 29 min (runs/full_pass_queue.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, the two power goals of release 1.1 among them, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. signoff/pending is empty. The figures below come from that build and its recorded sign-off run (runs/signoff.csv) unless stated. The outline is fixed at 3073.14 x 2048.76 um.
+Main is signed off at commit 64c611b, and the commits after it change only records, documents and the pending list. Its RTL differs from release 1.0 at commit 2af858c only, where the detection queue serves the stream parser ahead of the tree engine, so that a parser record is never passed by records of later levels (runs/bench.rst, Parser records behind a full detection queue). The sign-off build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit 64c611b, with no step by hand, in 4 h 29 min (runs/full_pass_queue.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, the two power goals of release 1.1 among them, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. signoff/pending is empty. The sign-off command's release run passed on the same build, which makes it release 1.1 (below). The figures below come from that build and its recorded sign-off run (runs/signoff.csv) unless stated. The outline is fixed at 3073.14 x 2048.76 um.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -34,11 +34,11 @@ Main is signed off at commit 64c611b, and the commits after it change only recor
 
 ## Release 1.1
 
-Release 1.1 rebuilds the clock trees on the same outline to recover power, with every 1.0 target held. Its bounds are goals in signoff/harmonium.toml: the clock network at most 40 mW and the block at most 112 mW at typical on the workload. The tree builder gives the leaves sg13g2_buf_4, no clock net passes a macro between its driver and a load where a node on the load's side can take it, registers that the builder hangs on branch nodes move to leaves, and early branches are delayed once at the highest node whose registers are all early, never register by register (doc/spec.rst, Floorplan; runs/clock_tree_power.rst). The ECO's skew rounds plan again on their padded tree until nothing lacks a pad, and its functional rounds repeat until their extraction meets setup and hold, with a setup margin of 0.15 ns (runs/eco_rounds.rst).
+Release 1.1 (commit aa66c10) rebuilds the clock trees on the same outline to recover power, with every 1.0 target held, and carries the parser-first detection queue of commit 2af858c. Its bounds are goals in signoff/harmonium.toml: the clock network at most 40 mW and the block at most 112 mW at typical on the workload. The tree builder gives the leaves sg13g2_buf_4, no clock net passes a macro between its driver and a load where a node on the load's side can take it, registers that the builder hangs on branch nodes move to leaves, and early branches are delayed once at the highest node whose registers are all early, never register by register (doc/spec.rst, Floorplan; runs/clock_tree_power.rst). The ECO's skew rounds plan again on their padded tree until nothing lacks a pad, and its functional rounds repeat until their extraction meets setup and hold, with a setup margin of 0.15 ns (runs/eco_rounds.rst).
 
-The sign-off build of commit 64c611b above is the first clean build with these scripts that passed every check. Its recorded sign-off run met both goals, and check-skew, which the candidate build of a6fdf3f missed at 0.317 ns, read 0.222 ns. The sign-off command's release run, with its release bars, has not yet been run on this build, so it is not declared release 1.1.
+The sign-off build of commit 64c611b above is the first clean build with these scripts that passed every check. Its recorded sign-off run met both goals, and check-skew, which the candidate build of a6fdf3f missed at 0.317 ns, read 0.222 ns. `signoff run signoff/harmonium.toml --release` then ran on the same build and clone, with runs/signoff.csv from the recorded run and signoff/pending empty (commit aa66c10), and gave SIGNOFF PASS with 30 checks passed, the lock, goals and record checks among them. Release 1.1 is therefore commit aa66c10, the build of commit 64c611b with its sign-off record.
 
-| Figure | Release 1.0 (bb880c8) | 1.1 candidate (a6fdf3f) | Sign-off build (64c611b) |
+| Figure | Release 1.0 (bb880c8) | 1.1 candidate (a6fdf3f) | Release 1.1 (aa66c10, build of 64c611b) |
 |---|---|---|---|
 | tree buffers | 3,933: 3,808 buf_16, 125 buf_8 | 3,960: 1,631 buf_16, 439 buf_8, 1,117 buf_4, 773 buf_2 | 3,997: 2,778 buf_16, 147 buf_8, 1,072 buf_4 |
 | clock gates | 210 | 210 | 210 |
