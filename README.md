@@ -64,14 +64,16 @@ The hold buffers rose from 2,802 to 4,072. The repair stage placed 2,457 of them
 
 Release 1.0 is the release build: commit bb880c8, RTL 03f5c3a, one `make signoff THREADS=12` from an empty build folder on a clean clone, and its sign-off run (runs/full_pass_release.rst, and runs/signoff.csv as committed at bb880c8). Its main figures stand in the comparison table of Release 1.1. `signoff run signoff/harmonium.toml --release` on the same build gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them (every recorded figure equal to that runs/signoff.csv).
 
-`make views` writes the hand-off views into build/flow/views: the GDS with the kit's SRAM layouts inside it (harmonium.gds), the LEF abstract (harmonium.lef), Liberty models in func mode at the slow, typical and fast corners and in shift mode at the slow corner (harmonium_func_slow.lib and the rest), the routed netlist (harmonium.v) and the one with supply connections for LVS (harmonium_pg.v), a SPEF for each extraction corner and the SDC of both modes. doc/integration.rst gives the SoC team the pins, clocks, port budgets, resets, scan, SRAM views and power, and runs/views_compare.rst compares the models with flat timing of the sign-off build of 64c611b. `make cells` derives the restricted cell list and writes runs/cell_list.rst, and `make check-final-cells` checks the netlist and GDS against it.
+## Hand-off
 
-Not covered by sign-off, in release 1.0 and in the sign-off build of 64c611b:
+`make views` writes the hand-off views into build/flow/views: the GDS with the kit's SRAM layouts inside it (harmonium.gds), the LEF abstract (harmonium.lef), Liberty models in func mode at the slow, typical and fast corners and in shift mode at the slow corner (harmonium_func_slow.lib and the rest), the routed netlist (harmonium.v) and the one with supply connections for LVS (harmonium_pg.v), a SPEF for each extraction corner and the SDC of both modes. doc/integration.rst gives the SoC team the pins, clocks, port budgets, resets, scan, SRAM views and power, and runs/views_compare.rst compares the models with flat timing of release 1.1. `make cells` derives the restricted cell list and writes runs/cell_list.rst, and `make check-final-cells` checks the netlist and GDS against it.
+
+Not covered by sign-off, in release 1.0 and release 1.1:
 
 - Metal density and fill: the block carries standard-cell fill only, and sign-off checked no density. Chip integration fills and checks it.
 - The SRAM insides: sign-off reads the SRAMs as black boxes in DRC and LVS. The kit's DRC deck was run on the merged layout of release 1.0 at the two SRAM pairs' shared edges only (runs/full_pass_closing.rst, SRAM pairs), and not on the later build, so DRC of the merged layout is left to chip integration.
 - The timing models carry one late clock-to-output arc per output and no derate (runs/views_compare.rst); the integration notes give the margins the SoC must add.
-- Mutant survivor 25 of the default draw is not reached at the ports, and survivors 5 and 11, proved equivalent by `make equivalence`, still count as survivors in sign-off. In the sign-off build of 64c611b survivor 28 joins them, argued equivalent in runs/mutants.rst without a proof of the project's own.
+- Mutant survivor 25 of the default draw is not reached at the ports, and survivors 5 and 11, proved equivalent by `make equivalence`, still count as survivors in sign-off. In release 1.1 survivor 28 joins them, argued equivalent in runs/mutants.rst without a proof of the project's own.
 
 ## Tools
 
