@@ -88,7 +88,21 @@ The bench caught only part of it. A detection is matched past outstanding record
      - pass, 2,672 us simulated
      - pass
 
-The eleven runs simulate 17.5 ms. In the landing checks of commit 8546e58, run at three jobs beside a layout run, sign-off's bench check took 98 s and noted that the runs took 51 s in all, over the 40 s that ``design.json`` gives them.
+The eleven runs simulated 17.5 ms at the time. In the landing checks of commit 8546e58, run at three jobs beside a layout run, sign-off's bench check took 98 s and noted that the runs took 51 s in all, over the 40 s that ``design.json`` gives them.
+
+Level start with both level places taken
+----------------------------------------
+
+The feature store holds two levels, the one being scored and the next. A level start may enter only while the second place is free, or once the first level has ended with the second free. The filter bank's tokens come in stream order, so a start always follows the end of the level before it, and only a start that arrives while the first level is still scored and the second place holds an ended level tells the rule apart from one that also accepts the start then. No run made that case: a level 64 pixels high fills 16 of the 17 ring slots, and every run either drained the detection queue or gave the first level so few detections that it closed before a further level started.
+
+``backpressure`` now holds it (case 3). det_ready is low from the start of a 96x64 level whose 17 windows all pass, so the level fills the queue and the engine stops inside it after its last row is written. A level cut with no pixel takes the second place, and the start of a 32x64 level must wait until det_ready rises 250 us later. ``make start-check`` applies ``tests/mutants/start_ready.patch``, which accepts the start once the first level has ended whatever the second place holds (line 100 of ``rtl/feature_store.v``), and passes only when the run fails on the lost closing record::
+
+   bench: test=backpressure failed in 3.8 s
+       case 3, 51906 words sent, 162 records taken, at 1244.907 us
+       BENCH FAIL got end of level 9 with 1 detections (busy 1379), expected entry 161, level error 8 with 0 detections (busy 0)
+   MUTANT CAUGHT start_ready
+
+On the design's RTL the run passes, 1,248.0 us simulated (830 us before the case), with closing records at most 13.0% of their hang bounds. The landing checks run ``make start-check``.
 
 Run time
 --------

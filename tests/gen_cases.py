@@ -694,6 +694,24 @@ def run_backpressure(lanes):
     s.gaps(0)
     s.ready(READY_HIGH)
     s.drain()
+
+    # Level 7 gives more detections than the queue has places, so with det_ready low the engine
+    # stops inside it after its last row is written. Level 8, cut with no pixel, is then written as
+    # the second level, and the start of level 9 must wait until level 7 has closed.
+    s.label("det_ready held low from the start of a level of 17 detections, which is still scored when a "
+            "level cut with no pixel and a further level follow")
+    rng = random.Random(57)
+    s.configure(hm.Classifier(random_filters(rng), random_trees(rng, 2)))
+    s.ready(READY_LOW)
+    before = len(s.expected)
+    s.level(7, 96, 64)
+    if len(s.expected) - before <= QUEUE_PLACES:
+        raise ValueError(f"{s.name}: level 7 gives {len(s.expected) - before} records, which the queue holds")
+    s.level(8, 32, 64, pixels=0)
+    s.level(9, 32, 64)
+    s.pause(250)
+    s.ready(READY_HIGH)
+    s.drain()
     return s
 
 
