@@ -140,7 +140,7 @@ check-flow-bad: $(FLOW)/03_global_place.odb
 	grep "check_flow: FAIL" $(LOGS)/check_flow_bad.log
 	@echo "check-flow-bad: rejected as expected"
 
-ci-flow: check-cells-bad check-cells check-flow check-floorplan check-floorplan-bad check-flow-bad
+ci-flow: check-cells-bad check-cells check-flow check-floorplan check-floorplan-bad check-flow-bad check-antennas-bad
 
 early: $(FLOW)/03_global_place.odb
 	signoff run signoff/harmonium.toml --early $(FLOW)/03_global_place.odb
@@ -201,10 +201,18 @@ order-check: lanes10
 	tests/mutant.sh --expect "ahead of entry" tests/mutants/parser_after_engine.patch test=queue_order
 	cd $(LANES10) && TESTS_BUILD=build tests/mutant.sh --expect "ahead of entry" tests/mutants/parser_after_engine.patch test=queue_order
 
+# A level start must wait while both level places of the feature store are taken: with the start
+# accepted once the level being scored has ended, whatever the second place holds, backpressure
+# must fail on the lost closing record of the level cut with no pixel.
+.PHONY: start-check
+start-check:
+	tests/mutant.sh --expect "expected entry 161, level error 8" tests/mutants/start_ready.patch test=backpressure
+
 # the landing checks
 ci: model
 	signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) bench-lanes10
+	$(MAKE) start-check
 	$(MAKE) xsim
 	$(MAKE) ci-flow
 	$(MAKE) early
@@ -245,13 +253,13 @@ $(STAMPS)/repair: $(FLOW)/05_cts.odb FORCE
 	$(call stamp,flow/repair.tcl flow/extraction.tcl flow/config/repair.tcl flow/config/place.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/05_cts.odb,openroad -version)
 
 $(STAMPS)/global_route: $(FLOW)/06_repair.odb FORCE
-	$(call stamp,flow/global_route.tcl flow/extraction.tcl flow/config/route.tcl flow/config/repair.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
+	$(call stamp,flow/global_route.tcl flow/routing.tcl flow/extraction.tcl flow/config/floorplan.tcl flow/config/route.tcl flow/config/repair.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/06_repair.odb,openroad -version)
 
 $(STAMPS)/detail_route: $(FLOW)/07_global_route.odb FORCE
 	$(call stamp,flow/detail_route.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl $(PHYSICAL) $(FLOW)/07_global_route.odb,openroad -version)
 
 $(STAMPS)/eco: $(FLOW)/08_detail_route.odb FORCE
-	$(call stamp,flow/eco_rounds.sh flow/eco.tcl flow/eco_check.tcl flow/clock_tree.tcl flow/extract.tcl flow/extraction.tcl flow/routing.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
+	$(call stamp,flow/eco_rounds.sh flow/eco.tcl flow/eco_check.tcl flow/clock_tree.tcl flow/extract.tcl flow/extraction.tcl flow/routing.tcl flow/config/floorplan.tcl flow/config/route.tcl flow/config/cts.tcl flow/config/repair.tcl $(PHYSICAL) $(RCX) $(FLOW)/08_detail_route.odb,openroad -version)
 
 $(STAMPS)/fill: $(FLOW)/08_eco.odb FORCE
 	$(call stamp,flow/fill.tcl flow/config/route.tcl $(PHYSICAL) $(FLOW)/08_eco.odb,openroad -version)
@@ -336,13 +344,17 @@ check-final-cells: $(FLOW)/final.v $(FLOW)/final.gds
 	python3 scripts/check_cells.py --cells $(CELLS) $(FLOW)/final.v $(FLOW)/final.gds
 
 # The full build, sign-off and the project's own checks. Every check runs, and
-# the target fails if any of them fails.
+# the target fails if any of them fails. The antenna check runs beside sign-off.
 signoff: $(FLOW)/final.gds views
+	@mkdir -p build/checks
 	@status=0; \
+	$(MAKE) --no-print-directory check-antennas > build/checks/check_antennas.out 2>&1 & antennas=$$!; \
 	signoff run signoff/harmonium.toml -j $(THREADS) --record || status=1; \
 	for check in check-final-cells check-outline check-hold-buffers check-skew check-clock-slew scan-shift; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	wait $$antennas || status=1; \
+	cat build/checks/check_antennas.out; \
 	exit $$status
 
 # pin table for the integration notes

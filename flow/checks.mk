@@ -3,8 +3,13 @@ CHECK_LAYOUT ?= $(FLOW)/final.odb
 CHECK_NETLIST ?= $(FLOW)/final.v
 CHECK_CHAINS ?= $(FLOW)/reports/scan_chains.txt
 
-.PHONY: check-outline check-hold-buffers check-skew check-clock-slew scan-shift \
-	check-outline-bad check-hold-buffers-bad check-skew-bad check-clock-slew-bad scan-shift-bad check-eco-bad
+CHECK_GDS ?= $(FLOW)/final.gds
+CHECK_DEF ?= $(FLOW)/final.def
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-outline check-hold-buffers check-skew check-clock-slew scan-shift check-antennas \
+	check-outline-bad check-hold-buffers-bad check-skew-bad check-clock-slew-bad scan-shift-bad check-eco-bad \
+	check-antennas-bad
 
 # targets on the final layout that sign-off does not measure
 check-outline: $(CHECK_LAYOUT)
@@ -33,6 +38,14 @@ check-clock-slew: $(CHECK_LAYOUT)
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS)
+
+# Antenna ratios on the GDS, macros' own wiring included, with a diffusion
+# counted only from the metal level that joins it. Takes about half an hour.
+check-antennas: $(CHECK_GDS) $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_antennas.py --gds $(CHECK_GDS) --top harmonium --def $(CHECK_DEF) \
+		--lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef --out $(CHECKS)/antennas --threads $(ANTENNA_THREADS) \
+		2>&1 | tee $(CHECKS)/check_antennas.log | grep check_antennas
 
 # Each check must be seen to fail. These targets damage a copy of the layout or
 # netlist and pass only when the check rejects it for that damage.
@@ -83,6 +96,21 @@ scan-shift-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
 		> $(CHECKS)/scan_shift_bad.log 2>&1; then echo "scan_shift passed a cut chain"; exit 1; fi
 	grep "scan_shift: FAIL chain" $(CHECKS)/scan_shift_bad.log
 	@echo "scan-shift-bad: rejected as expected"
+
+# A gate on 100 um of Metal3 must fail, also with a diode that joins it only
+# through Metal4, and pass with the diode joined through Metal3.
+check-antennas-bad:
+	@mkdir -p $(CHECKS)/antenna_cases
+	$${PYTHON_EXE:?PYTHON_EXE names a Python with the klayout module} tests/cases/checks/antenna_cases.py $(CHECKS)/antenna_cases
+	@for case in bad late_diode; do \
+		if python3 scripts/check_antennas.py --gds $(CHECKS)/antenna_cases/antenna_$$case.gds --top antenna_case \
+			--out $(CHECKS)/antenna_cases/$$case > $(CHECKS)/check_antennas_$$case.log 2>&1; then \
+			echo "check_antennas passed antenna_$$case.gds"; exit 1; fi; \
+		grep -E "check_antennas: (gate|FAIL 1 gates)" $(CHECKS)/check_antennas_$$case.log; \
+	done
+	python3 scripts/check_antennas.py --gds $(CHECKS)/antenna_cases/antenna_guarded.gds --top antenna_case \
+		--out $(CHECKS)/antenna_cases/guarded | grep "check_antennas: PASS"
+	@echo "check-antennas-bad: rejected as expected"
 
 # The routed database before its ECO rounds still misses setup or hold, so the
 # ECO stage's timing check must stop on it.

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/config/floorplan.tcl
 source flow/config/route.tcl
 source flow/config/cts.tcl
 source flow/config/repair.tcl
@@ -246,6 +247,8 @@ if {$mode ni {clock skew}} {
     }
     puts "eco: [llength $hold_misses] hold misses on the extraction, $hold_serial left on their driver and buffered at their pins"
 }
+
+macro_diodes eco
 
 # Only new and resized cells are legalized. Every other cell is locked, so
 # that its wiring stays valid.

@@ -1,7 +1,9 @@
 source flow/common.tcl
+source flow/config/floorplan.tcl
 source flow/config/route.tcl
 source flow/config/cts.tcl
 source flow/config/repair.tcl
+source flow/routing.tcl
 source flow/extraction.tcl
 
 read_db $build/06_repair.odb
@@ -31,6 +33,8 @@ foreach bterm [$block getBTerms] {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
 }
+# and a diode at each macro input and at each gate that a macro drives
+macro_diodes global_route
 global_connect
 detailed_placement
 check_placement -verbose
@@ -56,6 +60,9 @@ report_corner_slack "global_route: before repair" func
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
+# buffers put in front of macro pins leave them on new nets
+macro_diodes global_route
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/07_congestion_hold.rpt
 
