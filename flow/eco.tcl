@@ -204,6 +204,24 @@ if {$mode in {func shift}} {
             lappend detour_nets [get_full_name $net]
         }
     }
+
+    # A net on a failing setup path whose driver gives an edge slower than
+    # slow_edge, such as a wire that placement stretched across the central
+    # band, is within its limits but slows its load's cell by more than its
+    # own delay. repair_timing left one of 0.30 pF over 0.94 mm with a 1.46 ns
+    # edge through three rounds. It gets the same strong buffer at its driver.
+    if {$mode eq "func"} {
+        set slow_edge 0.6
+        foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 \
+                          -endpoint_path_count 1 -corner slow] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slow_edge} {
+                    lappend detour_nets [get_full_name [get_nets -of_objects $pin]]
+                }
+            }
+        }
+    }
     set detour_nets [lsort -unique $detour_nets]
     set detour_serial 0
     foreach name $detour_nets {
@@ -219,7 +237,7 @@ if {$mode in {func shift}} {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name detour_buffer_$detour_serial -net_name detour_net_$detour_serial
     }
-    puts "eco: $detour_serial nets over the slew or capacitance limit buffered at their drivers"
+    puts "eco: $detour_serial nets over a limit, near an SRAM output's limit or with a slow edge on a failing path buffered at their drivers"
 }
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \

@@ -26,15 +26,14 @@ proc route_with_antennas {label report} {
 }
 
 # Diodes at the macros
-# The SRAMs' own wiring takes up to two fifths of the antenna limit at their
-# inputs and isn't all in their abstract, so check_antennas can pass a net
-# that breaks the rule in the GDS. Each macro input and each gate that a
-# macro output drives gets a diode of its own, named after the pin that it
-# guards. A repair that puts a buffer in front of such a pin leaves the pin on
-# a new net, so each call adds a diode to every guarded pin whose net has none
-# of its own, and returns the count added. Input diodes stand just outside the
-# macro's halo, facing the pin; load diodes stand at their gate. The caller
-# legalizes them.
+# The SRAMs' own wiring is not all in their abstract, so check_antennas can
+# pass a net into an SRAM that breaks the rule in the GDS. Each macro input
+# and each gate that a macro output drives gets a diode of its own, named
+# after the pin that it guards. A repair that puts a buffer in front of such a
+# pin leaves the pin on a new net, so each call adds a diode to every guarded
+# pin whose net has none of its own, and returns the count added. Input diodes
+# stand just outside the macro's halo, facing the pin; load diodes stand at
+# their gate. The caller legalizes them.
 proc diode_name {inst pin} {
     return [regsub -all {[^A-Za-z0-9_]} [string map {\\ ""} "[$inst getName]_$pin"] _]
 }
