@@ -5,7 +5,7 @@ Harmonium-PDET is delivered to the SoC as one flat hard macro, ``harmonium``, of
 
 Every figure in these notes that depends on the layout comes from the sign-off build of commit 64c611b (run record Sign-off build of the parser-first detection queue), and stands in a table whose Run column names it. That build is one ``make signoff`` from an empty build folder on a clean checkout. A figure marked as an estimate rests on a typical-only model or on an abstract.
 
-That build is signed off. Its sign-off run passed 29 checks, and every own check of the project passed. The sign-off command's release run, with its release bars, also passed on it (30 checks). It is release 1.1, commit aa66c10.
+That build is signed off. Its sign-off run passed 29 checks, and every own check of the project passed. The sign-off command's release run, with its release bars, also passed on it (30 checks). It is release 1.1, commit aa66c10. The stage scripts after it give every SRAM input and every gate that an SRAM drives an antenna diode, and no layout of those scripts is signed off yet, so these notes describe release 1.1.
 
 .. list-table::
    :header-rows: 1

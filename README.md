@@ -10,14 +10,16 @@ The picture shows the routed layout of the sign-off build of commit 64c611b (run
 
 ## Status
 
-Main is signed off at commit 64c611b, and the commits after it change only records, documents and the pending list. Its RTL differs from release 1.0 at commit 2af858c only, where the detection queue serves the stream parser ahead of the tree engine, so that a parser record is never passed by records of later levels (runs/bench.rst, Parser records behind a full detection queue). The sign-off build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit 64c611b, with no step by hand, in 4 h 29 min (runs/full_pass_queue.rst). Sign-off gave SIGNOFF PASS with 29 checks passed, the two power goals of release 1.1 among them, and every own check passed: check-final-cells, check-outline, check-hold-buffers, check-skew, check-clock-slew and scan-shift. signoff/pending is empty. The sign-off command's release run passed on the same build, which makes it release 1.1 (below). The figures below come from that build and its recorded sign-off run (runs/signoff.csv) unless stated. The outline is fixed at 3073.14 x 2048.76 um.
+Release 1.1 (commit aa66c10, the build of commit 64c611b) is the last signed-off layout, and the table below gives its figures unless a row says otherwise. Its RTL differs from release 1.0 at commit 2af858c only, where the detection queue serves the stream parser ahead of the tree engine, so that a parser record is never passed by records of later levels (runs/bench.rst, Parser records behind a full detection queue). Its sign-off build ran one `make signoff THREADS=12` from an empty build folder on a clean clone of commit 64c611b in 4 h 29 min (runs/full_pass_queue.rst) and gave SIGNOFF PASS with 29 checks passed, with every own check of that time passing; the sign-off command's release run passed on the same build (below). runs/signoff.csv is that build's record.
+
+Main's layout is not signed off. Sign-off's antenna check reads the SRAMs' abstracts, which don't hold all their own wiring, so it can pass a net into an SRAM that breaks the kit's antenna rule in the GDS. The stage scripts now give every SRAM input and every gate that an SRAM drives an antenna diode of its own, and `make signoff` runs check-antennas on the GDS, with the SRAMs' layouts, beside sign-off (Antennas, below). The layout of release 1.1 has no such diodes, and check-antennas was not run on it. The first build of the new scripts (runs/full_pass_diodes.rst) routed with no overflow, no DRC marker and no net over the antenna ratio, and its routed database passed check-antennas, but its ECO missed setup on clk_core by 0.439 ns after the third functional round, on a 0.94 mm net with a 1.46 ns edge that is within its limits, and the fourth round stopped in repair_timing (RSZ-0074). It has no GDS and no sign-off run. The ECO now also buffers such nets at their drivers, which a trial round on that build's databases tried (runs/full_pass_diodes.rst); a full build of the current scripts has not been run.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
 | about 32,000 cells (an estimate), LANES 6 to 10 | 57,692 logic cells at LANES = 6, the smallest accepted setting, buffers and ties aside; signoff size passes (at most 64,000). The tree engine is the largest unit; the breakdown and its cause are in doc/spec.rst, Size. Nothing is padded or cut | synthesis stage of the sign-off build; doc/spec.rst | above the estimate, within the size limit |
 | tree engine at most 5.0 cycles per tree | 4.74 for a group of six windows (bench_tree_cycles), which is 6.32 for eight windows; the schedule model gives 4.75 on the same levels | sign-off bench; runs/schedule_model.rst | met as read per group of LANES windows |
 | one pixel per clk_pix at every width | pixel_rate passes with pix_ready held high | sign-off bench | met in simulation |
-| bench against the model, coverage, mutants | 15 of 15 bench items, eleven runs with a hang bound on every level, queue_order among them; lines 99.8%, branches 99.8%; mutants pass the bars (26 of 30, control 20 of 20), survivors 5, 11, 25 and 28 explained in runs/mutants.rst (5 and 11 proved equivalent by `make equivalence`, which the tool does not read; 25 not reached at the ports; 28 argued equivalent, its proof by the tool stopped at the tool's time limit) | sign-off; runs/mutants.rst | met |
+| bench against the model, coverage, mutants | 15 of 15 bench items, eleven runs with a hang bound on every level, queue_order among them (backpressure has since gained a level start offered while both level places of the feature store are taken; `make start-check` sees the widened start rule fail it, and the landing checks pass with it); lines 99.8%, branches 99.8%; mutants pass the bars (26 of 30, control 20 of 20), survivors 5, 11, 25 and 28 explained in runs/mutants.rst (5 and 11 proved equivalent by `make equivalence`, which the tool does not read; 25 not reached at the ports; 28 argued equivalent, its proof by the tool stopped at the tool's time limit) | sign-off; runs/mutants.rst | met |
 | placed timing within 5% of the period (-0.43 ns on clk_core) | -0.874 ns before the placement stage's setup repair, +0.098 ns after it; clk_pix +5.11 ns | detailed placement | met after the placement repair |
 | setup at the slow corner, clk_core 8.695 ns, 5% OCV | +0.292 ns at sign-off (+0.102 ns in the flow's own final timing) | sign-off | met |
 | setup at the slow corner, clk_pix 13.468 ns | met at sign-off | sign-off | met |
@@ -28,9 +30,18 @@ Main is signed off at commit 64c611b, and the commits after it change only recor
 | clock pin slew, 0.150 ns at typical | 89 ps at sign-off (u_tree_engine.skid_close), 0.091 ns in check-clock-slew, in both modes; port skew 0.075 ns (clk_core) and 0.081 ns (clk_pix) at slow, 0.5 allowed | signoff clocks and check-clock-slew | met |
 | slew and capacitance limits | no pin over its limit | signoff electrical | met |
 | static IR drop within 2.5% per rail | 0.142% (VSS), 0.047% (VDD); power 106.34 mW at typical on the workload, of which the clock network 36.15 mW | signoff ir and power | met |
-| Metal1 to TopMetal1 only, DRC, LVS, antennas | routing, antenna, drc and lvs pass (SRAM insides black boxes, density not checked); the kit's deck on the merged SRAM pairs' shared edges was run on release 1.0 only | sign-off; the edges in runs/full_pass_closing.rst, SRAM pairs | met |
+| Metal1 to TopMetal1 only, DRC, LVS | routing, drc and lvs pass (SRAM insides black boxes, density not checked); the kit's deck on the merged SRAM pairs' shared edges was run on release 1.0 only | sign-off; the edges in runs/full_pass_closing.rst, SRAM pairs | met |
+| antenna rule of the kit, SRAMs' own wiring included | release 1.1: sign-off's antenna check passes, which reads the SRAMs' abstracts; no diodes at the SRAMs, check-antennas not run. Main's scripts: the routed database of runs/full_pass_diodes.rst passes check-antennas (no gate over 200); no final GDS yet | sign-off; check-antennas by hand on the routed database | open |
 | no banned cell in netlist and GDS | none (34 masters in the netlist, 37 cell definitions in the GDS) | check-final-cells | met |
 | scan: 8 chains, shift through the final netlist | 8 chains of 1,888 or 1,889 flops, one lockup latch, 2,145 shift cycles | scan-shift | met |
+
+## Antennas
+
+The kit's antenna rule limits the metal area joined to a gate, summed over the metal levels, to 200 times the gate area. Sign-off's antenna check and the flow's check_antennas read the SRAMs' abstracts, which leave out part of the SRAMs' own wiring. The kit's KLayout deck reads the SRAM layouts, but counts a net as guarded on every level once a diffusion, a driver's or a diode's, joins it on any level.
+
+The flow therefore gives each SRAM input a diode just outside the SRAM's halo, facing the pin, and each gate that an SRAM output drives a diode beside it, each named after the pin that it guards (flow/routing.tcl, macro_diodes). Global routing places them before it routes and again after its hold repair, and each ECO round after its repairs, because a buffer put in front of such a pin leaves the pin on a new net.
+
+`make check-antennas` (scripts/check_antennas.py) runs a copy of the kit's antenna deck on the GDS, written at run time, in which a metal level counts unless a diffusion of over 0.16 um2 joins the gate through that level or one below it, and every gate is held to the limit without a diode. Any marker fails it. It takes about 25 minutes at four threads, and `make signoff` runs it beside sign-off. `make check-antennas-bad`, in the landing checks, must see it fail a gate on 100 um of Metal3, also with a diode joined to that Metal3 only through Metal4, and pass the same gate with the diode joined through Metal3. This check stands in for what sign-off's antenna check does not read; sign-off's own check is kept.
 
 ## Release 1.1
 
@@ -73,11 +84,12 @@ Not covered by sign-off, in release 1.0 and release 1.1:
 - Metal density and fill: the block carries standard-cell fill only, and sign-off checked no density. Chip integration fills and checks it.
 - The SRAM insides: sign-off reads the SRAMs as black boxes in DRC and LVS. The kit's DRC deck was run on the merged layout of release 1.0 at the two SRAM pairs' shared edges only (runs/full_pass_closing.rst, SRAM pairs), and not on the later build, so DRC of the merged layout is left to chip integration.
 - The timing models carry one late clock-to-output arc per output and no derate (runs/views_compare.rst); the integration notes give the margins the SoC must add.
+- Antennas through the SRAMs' own wiring: sign-off's antenna check reads their abstracts. The layout of release 1.1 has no diodes at the SRAMs and was not checked with check-antennas (above).
 - Mutant survivor 25 of the default draw is not reached at the ports, and survivors 5 and 11, proved equivalent by `make equivalence`, still count as survivors in sign-off. In release 1.1 survivor 28 joins them, argued equivalent in runs/mutants.rst without a proof of the project's own.
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs the machine's `signoff` command (its sign-off), Yosys with read_slang, OpenROAD, KLayout with its Python module, Verilator, Icarus Verilog, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Test command
 
@@ -85,7 +97,7 @@ The project needs the machine's `signoff` command (its sign-off), Yosys with rea
 make ci
 ```
 
-It runs the model's unit tests, `signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the flow through global placement with its checks (restricted cells, unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets, each also seen to fail on a bad input) and `signoff run --early` on the placed database.
+It runs the model's unit tests, `signoff run signoff/harmonium.toml --only lock,design,bench,mutants,coverage`, queue_order at LANES = 10, `make start-check`, the four-state reset simulation, the flow through global placement with its checks (restricted cells, unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets, each also seen to fail on a bad input), the antenna check on its three small layouts (`make check-antennas-bad`) and `signoff run --early` on the placed database. The antenna check's test layouts are drawn with the klayout Python module, which .ci/run installs from PyPI when `$PYTHON_EXE` lacks it.
 
 ## Layout of the repository
 
@@ -102,4 +114,4 @@ It runs the model's unit tests, `signoff run signoff/harmonium.toml --only lock,
 | runs/ | run records |
 | doc/ | specification, interface, design review |
 
-`make cases` regenerates the reference data and the bench cases and `make model-schedule` the schedule figures. `make place` builds the placed database under build/, `make views` the routed database, GDS and hand-off views, and `make signoff` runs the complete sign-off and the project's own checks on them.
+`make cases` regenerates the reference data and the bench cases and `make model-schedule` the schedule figures. `make place` builds the placed database under build/, `make views` the routed database, GDS and hand-off views, and `make signoff` runs the complete sign-off and the project's own checks on them, check-antennas among them.
