@@ -170,7 +170,7 @@ Each run that decided something has a record in this folder. The table gives the
      - 1.91
    * - full_pass_diodes (LANES = 6)
      - 9f94374 scripts (RTL of 2af858c)
-     - make repair and make signoff from an empty build folder, stopped in the ECO's fourth functional round (RSZ-0074); the routed database passed check-antennas; a trial round by hand with driver buffers on slow edges followed
+     - make repair and make signoff from an empty build folder, stopped in the ECO's fourth functional round (RSZ-0074); the routed database passed check-antennas, the third round's failed it on two gates at 200.013; a trial functional round by hand with the scripts of 6d1b0dc met setup and hold in func mode (+0.162 ns, +0.030 ns)
      - -0.439 (third functional round)
      - -1.667
      - +0.018

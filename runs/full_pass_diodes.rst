@@ -45,7 +45,13 @@ Setup miss
 
 The four worst endpoints after the third functional round are u_tree_engine.lane[4].u_lane registers (rest_right0 -0.439 ns, leaf_right0, decision0, take_right0). Their path runs from u_feature_store.port[3].read_data[56] through net _010065_, which joins _191491_ (sg13g2_nand2_2) at y = 518 um to _192008_ (sg13g2_o21ai_1) at y = 1,459 um: 0.298 pF with an edge of 1.456 ns at the slow corner, so that the o21ai_1 behind it takes 1.544 ns. The net is within its slew and capacitance limits, so the ECO's buffering of nets over a limit did not take it, and repair_timing left it through three rounds. The read_data register's own output net (0.171 pF, 1.081 ns) and the o21ai_1's output (1.117 ns) are slow for the same reason.
 
-The ECO script now also buffers at its driver, in functional rounds, each net on a failing setup path of the slow corner whose driver gives an edge slower than 0.6 ns. On the third round's database that rule picks four nets: _010065_, _010582_, rd_data[248] and _010046_.
+The ECO script now also buffers at its driver, in functional rounds, each net on a failing setup path of the slow corner whose driver gives an edge slower than 0.6 ns (commit 6d1b0dc). One functional round of that script was run by hand on the third round's database and written as 08_eco_t4, with ``ECO_SOURCE=08_eco_3 ECO_TARGET=08_eco_t4 ECO_MODE=func`` and twelve threads, then extracted and checked by flow/extract.tcl and flow/eco_check.tcl (01:07 to 02:04 UTC). The rule picked four nets, _010065_, _010582_, rd_data[248] and _010046_, and the round added 6 cells, routed with 0 DRC markers after one antenna round, and ended at 90,309 cells, 55.8%. Its extraction gave::
+
+    eco_check: func  slow  setup WNS    0.162 TNS      0.000  hold WNS    0.101 TNS      0.000
+    eco_check: func  fast  setup WNS    2.353 TNS      0.000  hold WNS     0.03 TNS      0.000
+    eco_check: PASS func on 08_eco_t4
+
+The shift round, fill, final stage, GDS, sign-off and the own checks were not run on it. A build of the current scripts from the global route on, with ``make signoff``, is the next step; its ECO will differ from this trial, whose first three rounds ran without the rule.
 
 Antenna check
 -------------
